@@ -206,8 +206,8 @@ Every response is OKAY.
      - ``CLIP_LEVEL``
      - ``[14:0]``
      - RW
-     - 6,600
-     - clip level in grid units
+     - 7,400
+     - clip level in grid units (about twice the rms of a symbol of unit-power cells)
    * - 0x08
      - ``EXT_LIMIT``
      - ``[12:0]``
@@ -219,7 +219,7 @@ Every response is OKAY.
      - ``[15:0]``
      - RW
      - 16,384
-     - largest step, Q4.12 (4.0)
+     - largest step, Q8.8 (64.0)
    * - 0x10
      - ``STATUS``
      - ``[0]`` framing, ``[1]`` late
@@ -237,7 +237,7 @@ Every response is OKAY.
      - ``[15:0]``
      - RO
      - 0
-     - step of the latest iteration, Q4.12
+     - step of the latest iteration, Q8.8
    * - 0x1C
      - ``INFO``
      - ``[3:0]``
@@ -299,7 +299,9 @@ rule on its output.
      - held off by ``s_axis_tready`` until the engine is free
    * - any cell while the store's write port serves the output or the update
      - held off by ``s_axis_tready`` for that cycle
-   * - ``tlast`` before carrier 852, or carrier 852 without ``tlast``
+   * - ``tlast`` before carrier 852
+     - framing flag set, symbol dropped, the next cell starts a new symbol
+   * - carrier 852 without ``tlast``
      - framing flag set, symbol dropped, cells discarded up to and including the next ``tlast``
    * - cells after a core reset
      - discarded up to and including the next ``tlast``, with no flag

@@ -79,7 +79,7 @@ All values are two's complement unless called unsigned. A value written
      - cell LSB
    * - Step and step cap
      - 16 bits unsigned
-     - Q4.12, 1.0 = 4,096
+     - Q8.8, 1.0 = 256
    * - Step sums N and D
      - 48 bits
      - products of accumulator units, divided by 256
@@ -192,8 +192,8 @@ saturated by the multiplier; each use below says where it is.
      - 5
    * - update
      - 17 x 16 (step as positive 17-bit)
-     - 14
      - 10
+     - 7
 
 A complex product ``cmul(x, w, S)`` is
 ``(tmul(xr, wr, S) - tmul(xi, wi, S), tmul(xr, wi, S) + tmul(xi, wr, S))``,
@@ -299,19 +299,74 @@ extension limit:
 Step and update
 ---------------
 
-The step is ``mu = min(max(floor(N * 4096 / D), 0), cap)`` for ``D > 0``,
+The step is ``mu = min(max(floor(N * 256 / D), 0), cap)`` for ``D > 0``,
 and 0 for ``D <= 0`` (a zero denominator gives a step of zero). ``cap`` is the step
 cap register.
 
 The plain least-squares ratio ``Re sum(C* Pc) / sum(|Pc|^2)`` is exactly one
 whenever no move meets the limit, because the projection is orthogonal.
-Our ratio ``sum(|C|^2) / Re sum(C* Pc)`` instead grows with the share of
-the clipping noise that the constraints remove, and the cap bounds it.
+Our ratio ``sum(|C|^2) / Re sum(C* Pc)`` is the least-squares gain over the
+clipped samples alone, on the assumption that the projection scales the
+clipped peaks by the share ``f`` of the noise that it keeps and that its
+leakage into the other samples is small: the gain is then ``1/f``. It is
+never below 1. It is largest for dense constellations, where few components
+are outer, and it grows from one iteration to the next as outer points
+reach the limit, so the cap bounds it. Where the denominator is very small
+the step is large but the limit still holds every point.
+
+The model shows the effect on typical symbols (``python3 model/papr.py``,
+three random symbols of each constellation with scattered pilots, seed
+2024, PAPR of the four-times oversampled signal in dB) at the register
+reset values: clip level 7,400, extension limit 5,734 (1.4) and step cap
+64.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constellation
+     - Before
+     - 1 iteration
+     - 2 iterations
+     - 3 iterations
+     - Steps (Q8.8)
+   * - QPSK
+     - 8.61 / 9.41 / 8.82
+     - 6.77 / 7.09 / 6.84
+     - 6.17 / 6.29 / 6.29
+     - 5.75 / 5.94 / 5.97
+     - 1,064 to 2,331
+   * - 16-QAM
+     - 10.46 / 9.14 / 9.46
+     - 7.06 / 6.98 / 7.23
+     - 7.25 / 7.15 / 6.61
+     - 6.42 / 6.48 / 6.78
+     - 2,386 to 16,384
+   * - 64-QAM
+     - 9.15 / 8.42 / 9.23
+     - 7.84 / 7.44 / 8.07
+     - 7.83 / 7.36 / 7.99
+     - 7.83 / 7.34 / 7.92
+     - 5,043 to 16,384
+   * - 256-QAM
+     - 9.60 / 9.27 / 10.17
+     - 8.96 / 8.70 / 9.30
+     - 8.99 / 8.64 / 9.29
+     - 9.00 / 8.64 / 9.29
+     - 11,247 to 16,384
+
+Three iterations lower every symbol's PAPR, by 2.03 dB on average and by
+0.61 dB at least. The 36 steps take 23 different values, and 14 of them are
+at the cap, all in the second and third iterations of the dense
+constellations, whose outer points are mostly at the limit by then. With
+the cap at 4.0 every step was at the cap and the mean drop was 1.58 dB, and
+clip levels of 6,600 and 8,200 gave 1.92 and 1.81 dB, which set the reset
+values. The PAPR is computed in floating point from the cells, so it does
+not include the block's own rounding.
 
 The update pass visits every data bin. Per component, with ``Pc`` from the
 accumulator:
 
-* ``v = x + tmul(mu, Pc, 14)``.
+* ``v = x + tmul(mu, Pc, 10)``.
 * For an outer component, ``|v|`` is limited to ``max(L, |x|)``. A point
   that was already beyond the limit therefore keeps its level, and a point
   below it stops at the limit.
@@ -443,9 +498,10 @@ Malformed input
 ---------------
 
 A ``tlast`` on any cell but the 853rd, or a 853rd cell without ``tlast``,
-sets the framing error flag. The symbol is dropped unprocessed, the half
-stays free, and the input discards cells up to and including the next
-``tlast``.
+sets the framing error flag. The symbol is dropped unprocessed and the half
+stays free. An early ``tlast`` ends the dropped symbol, so the next cell
+starts a new one. After a 853rd cell without ``tlast`` the input discards
+cells up to and including the next ``tlast``.
 
 Memories
 --------
@@ -475,3 +531,69 @@ has only the half cycle before the capture edge.
 
 A pass never reads an address whose write is still in its pipeline: the
 sequencer drains the pipeline between passes.
+
+Floorplan
+---------
+
+The ten macros take most of the area. From their LEFs the 512x32 macro is
+683.10 by 416.54 um (284,539 um2) and the 256x32 macro 479.78 by 397.50 um
+(190,713 um2), so the macros cover 6 x 284,539 + 4 x 190,713 =
+2.470 mm2. With about 36,000 cells of 12 um2 the logic adds about
+0.43 mm2, and 45% utilization gives a core of about 6.4 mm2, or 3.6 by
+1.8 mm at 2:1. The synthesized cell area replaces the estimate, and the
+outline is fixed at RTL freeze.
+
+The macros stand in two rows with the logic in the band between them,
+following the data flow from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Orientation
+     - From the west
+   * - upper
+     - MX
+     - store 1, store 3, grid 1, grid 3, accumulator 1
+   * - lower
+     - R0
+     - store 0, store 2, grid 0, grid 2, accumulator 0
+
+Port 1 (``dout1``, ``clk1``) is on the north edge of each macro, so the
+lower row placed R0 and the upper row mirrored about the x axis both face
+``dout1`` to the central band, where the engine, clipper, projector and
+sequencer sit. Port 0 (``din0``, ``dout0``, ``wmask0``) faces the outer
+channels, which are at least 80 um wide, and holds the launch registers and
+the store's ``dout0`` capture registers. Macros in a row stand at least
+60 um apart. A row is 3 x 683.10 + 2 x 479.78 + 4 x 60 = 3,249 um long,
+which leaves about 175 um at each end of a 3.6 mm core. The band between
+the rows is about 1,800 - 2 x 80 - 416.54 - 416.54 = 807 um high.
+
+The classifier sits at the west edge beside the store, next to the cell
+input pins. The output unit sits at the east edge beside the cell output
+pins. The registers, the AXI4-Lite pins, the scan pins and the clock and
+reset pins are on the south edge, with the clocks and resets at its centre.
+
+Clocking and power
+------------------
+
+The clock enters at the centre of the south edge and runs through a trunk
+on met3 and met4 to taps in the central band. Each macro's ``clk1`` hangs on
+the leaf of its ``dout1`` capture registers and its ``clk0`` on the leaf of
+its port-0 registers, and both count in the skew budget. Insertion delay at
+the slow corner must stay within 3.3 ns and skew within 0.7 ns over every
+sink, and we build to 3.0 and 0.5 ns. The ``axil_clk`` tree is balanced to
+the mean arrival of ``core_clk``, since the two clocks share a root and
+every path between them is timed.
+
+Signals route on met1 to met4. The power grid uses met1 rails, met4
+vertical straps and met5 horizontal straps, with met5 over the macros joined
+to their met4 supply pins. The block is fed at its edges, where the chip's
+grid meets the strap ends. Static IR drop must stay within 3% per rail with
+4 mW per 512x32 macro and 3 mW per 256x32 macro, and we aim at 2%.
+
+Every flip-flop is a scan flip-flop, in eight chains: seven in the
+``core_clk`` domain and one in the ``axil_clk`` domain, with no chain
+crossing between the two trees. The clock gates (``sky130_fd_sc_hd__sdlclkp``)
+take ``test_mode`` on their scan enable, so every gated register shifts in
+test mode.

@@ -252,12 +252,15 @@ symbol takes effect at the next one.
 AXI4-Lite transfers
 -------------------
 
-A write is taken when ``awvalid`` and ``wvalid`` are both high and no write
-response is waiting. ``awready`` and ``wready`` are high together for that
-one cycle, and ``bvalid`` follows in the next cycle and stays high until
-``bready``. A read is taken when ``arvalid`` is high and no read data is
-waiting. ``arready`` is high for that cycle, and ``rvalid`` with the data
-follows in the next cycle and stays high until ``rready``. The master may
+The ready outputs are registered, because the port budgets leave no time
+for a path from valid to ready. A write is taken in the cycle after
+``awvalid`` and ``wvalid`` are first seen high together with no write
+response waiting: ``awready`` and ``wready`` are high together for that one
+cycle, and ``bvalid`` follows in the next cycle and stays high until
+``bready``. A read is taken in the cycle after ``arvalid`` is seen high
+with no read data waiting: ``arready`` is high for that cycle, and
+``rvalid`` with the data follows in the next cycle and stays high until
+``rready``. The master may
 raise its valid signals in any order and at any time.
 
 Where requests meet:

@@ -134,8 +134,10 @@ module ace_engine #(
     end
   end
 
+  // A new pass clears the markers that the last one left beyond its own tap,
+  // because the clip pass taps deeper than the transforms.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || start) begin
       valid_d <= '0;
       last_d <= '0;
     end else begin
@@ -421,29 +423,19 @@ module ace_engine #(
   // s + 1, tw(-m * j * 1024 / L) with that stage's slot m, position j and
   // span L. Forward stage 4 takes the pre-rotation tw(k * p) of the next phase.
 
-  logic [3:0][9:0]  output_index;
-  logic [3:0][11:0] rotation_index;
-  logic [3:0]       rotation_zero;
-  logic [3:0][9:0]  output_index_q;
-  logic [3:0][11:0] rotation_index_q;
-  logic [3:0]       rotation_zero_q;
-  logic             conjugate_q;
+  logic [3:0][9:0] output_index;
+  logic [3:0][9:0] output_index_q;
+  logic            conjugate_q;
 
   always_comb begin
-    logic [7:0]  c;
-    logic [7:0]  j;
-    logic [1:0]  m;
-    logic [9:0]  product;
-    logic [9:0]  bin;
-    logic [11:0] signed_bin;
-    logic [1:0]  next_phase;
+    logic [7:0] c;
+    logic [7:0] j;
+    logic [1:0] m;
+    logic [9:0] product;
     c = count_d[2][7:0];
     j = 8'd0;
     m = 2'd0;
     product = 10'd0;
-    bin = 10'd0;
-    signed_bin = 12'd0;
-    next_phase = phase_q + 2'd1;
     for (int q = 0; q < 4; q++) begin
       output_index[q] = 10'd0;
       if (inverse) begin
@@ -456,17 +448,11 @@ module ace_engine #(
         product = 10'(m) * 10'(j);
         output_index[q] = product << (2 * (3'd3 - stage));
       end
-      bin = {2'(q), c};
-      signed_bin = {{2{bin[9]}}, bin};
-      rotation_index[q] = (next_phase[0] ? signed_bin : 12'd0) + (next_phase[1] ? {signed_bin[10:0], 1'b0} : 12'd0);
-      rotation_zero[q] = bin >= 10'd427 && bin <= 10'd597;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
     output_index_q <= output_index;
-    rotation_index_q <= rotation_index;
-    rotation_zero_q <= rotation_zero;
     conjugate_q <= forward;
   end
 
@@ -486,18 +472,15 @@ module ace_engine #(
       .cosine    (output_cosine[q]),
       .sine      (output_sine[q])
     );
-
-    ace_twiddle #(
-      .COARSE (1'b0)
-    ) u_rotation_twiddle (
-      .clk       (datapath_clk),
-      .index     (rotation_index_q[q]),
-      .conjugate (1'b0),
-      .zero      (rotation_zero_q[q]),
-      .cosine    (rotation_cosine[q]),
-      .sine      (rotation_sine[q])
-    );
   end
+
+  ace_phase_twiddle u_phase_twiddle (
+    .clk      (datapath_clk),
+    .position (count_d[3][7:0]),
+    .phase    (phase_q + 2'd1),
+    .cosine   (rotation_cosine),
+    .sine     (rotation_sine)
+  );
 
   // Clipper lanes and the delayed samples for the noise products
 

@@ -11,6 +11,7 @@
     "rtl/ace_sram_256x32.sv",
     "rtl/ace_twiddle_rom.sv",
     "rtl/ace_twiddle.sv",
+    "rtl/ace_phase_twiddle.sv",
     "rtl/ace_engine.sv",
     "rtl/ace_output.sv",
     "rtl/ace_sram_512x32.sv",

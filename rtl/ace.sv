@@ -1,6 +1,6 @@
 // Bosna-ACE top level
 module ace #(
-  parameter int CLIP_LANES = 4
+  parameter int CLIP_LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -86,7 +86,10 @@ def write_case(name, symbols, seed):
 # cases
 
 def workload(rng):
-    return [Symbol(make_symbol(rng, MIXED, n, reserved_random=True)) for n in range(5)]
+    # The third symbol is all QPSK, so the update moves its first carriers and
+    # a read of its half before the deadline gives wrong cells.
+    return [Symbol(make_symbol(rng, [0] if n == 2 else MIXED, n, reserved_random=True))
+            for n in range(5)]
 
 
 def constellations(rng):

@@ -1,0 +1,139 @@
+# Bosna-ACE flow, by stage
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+CLIP_LANES ?= 2
+DESIGN_JSON ?= design.json
+BUILD ?= build/flow
+SIGNOFF_OUT ?= build/signoff
+
+# base revision; the reports add the B stepping's 12.121 ns
+PERIOD := 12.594
+REPORT_PERIODS := 12.594 12.121
+
+ROOT := $(CURDIR)
+OUT := $(abspath $(BUILD))
+VIEWS := $(OUT)/views
+RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+# The build folder outlives checkouts, so each stage depends on a stamp of
+# its inputs' hashes, which flow/stamp.sh rewrites only when they change.
+STAMP := flow/stamp.sh
+COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc $(OUT)/views/done
+
+.PHONY: all views synth floorplan pdn scan global_place detail_place place reports congestion ci \
+        ci-bench ci-flow ci-early ci-floorplan signoff-early clean FORCE
+FORCE:
+
+all: reports
+
+# run-time SRAM views
+$(OUT)/stamps/views.sha: FORCE
+	@$(STAMP) $@ flow/views.sh $(foreach s,$(SRAMS),$(KIT_SRAM)/lef/$(s).lef $(KIT_SRAM)/lib/$(s)_TT_1p8V_25C.lib)
+
+$(OUT)/views/done: $(OUT)/stamps/views.sha
+	flow/views.sh $(VIEWS)
+	cd $(VIEWS) && sha256sum *.lef *.lib > $@
+
+views: $(OUT)/views/done
+
+# synthesis in OpenROAD-flow-scripts
+ORFS_RESULTS := $(OUT)/orfs/results/sky130hd/ace/base
+
+$(OUT)/stamps/synth.sha: $(OUT)/views/done FORCE
+	@$(STAMP) $@ $(DESIGN_JSON) $(RTL) flow/config.mk flow/keep_units.tcl flow/unit_cells.py \
+	  $(OUT)/views/done -- CLIP_LANES=$(CLIP_LANES) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
+
+$(OUT)/synth/ace.v: $(OUT)/stamps/synth.sha
+	rm -rf $(OUT)/orfs
+	mkdir -p $(OUT)/synth $(OUT)/reports
+	env -u MAKEFLAGS -u MAKELEVEL TMPDIR=/tmp PERIOD=$(PERIOD) \
+	  make --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(OUT)/orfs NUM_CORES=$(NUM_CORES) \
+	  VERILOG_FILES="$(abspath $(RTL))" SDC_FILE=$(ROOT)/constraints/func.sdc \
+	  CLIP_LANES=$(CLIP_LANES) VIEWS=$(VIEWS) $(ORFS_RESULTS)/1_2_yosys.v
+	python3 flow/unit_cells.py $(ORFS_RESULTS)/1_2_yosys.v \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  > $(OUT)/reports/synth_units.txt
+	cat $(OUT)/reports/synth_units.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+synth: $(OUT)/synth/ace.v
+
+# Own stages in openroad. Each reads the previous database and writes its own.
+# $(call stage,NAME,SCRIPT INPUTS): stamp and database of one stage
+define stage
+$(OUT)/stamps/$(1).sha: $(2) FORCE
+	@$$(STAMP) $$@ flow/$(1).tcl $(COMMON) $(2) $(3) -- PERIOD=$(PERIOD) NUM_CORES=$(NUM_CORES)
+
+$(OUT)/$(1).odb: $(OUT)/stamps/$(1).sha
+	mkdir -p $(OUT)/logs $(OUT)/reports
+	env BUILD=$(OUT) VIEWS=$(VIEWS) PERIOD=$(PERIOD) STAGE_IN=$(2) STAGE_OUT=$$@ \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/$(1).tcl \
+	  2>&1 | tee $(OUT)/logs/$(1).log > /dev/null \
+	  || { tail -30 $(OUT)/logs/$(1).log; exit 1; }
+	test -f $$@
+endef
+
+$(eval $(call stage,floorplan,$(OUT)/synth/ace.v))
+$(eval $(call stage,pdn,$(OUT)/floorplan.odb))
+$(eval $(call stage,scan,$(OUT)/pdn.odb))
+$(eval $(call stage,global_place,$(OUT)/scan.odb))
+$(eval $(call stage,detail_place,$(OUT)/global_place.odb))
+$(eval $(call stage,repair,$(OUT)/detail_place.odb))
+
+floorplan: $(OUT)/floorplan.odb
+pdn: $(OUT)/pdn.odb
+scan: $(OUT)/scan.odb
+global_place: $(OUT)/global_place.odb
+detail_place: $(OUT)/detail_place.odb
+place: $(OUT)/repair.odb
+
+# reports after placement
+$(OUT)/stamps/reports.sha: $(OUT)/repair.odb FORCE
+	@$(STAMP) $@ flow/reports.tcl $(COMMON) $(OUT)/repair.odb -- REPORT_PERIODS=$(REPORT_PERIODS)
+
+$(OUT)/reports/placed.txt: $(OUT)/stamps/reports.sha
+	mkdir -p $(OUT)/logs $(OUT)/reports
+	env BUILD=$(OUT) VIEWS=$(VIEWS) PERIOD=$(PERIOD) STAGE_IN=$(OUT)/repair.odb \
+	  REPORT_PERIODS="$(REPORT_PERIODS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/reports.tcl \
+	  2>&1 | tee $(OUT)/logs/reports.log > /dev/null \
+	  || { tail -30 $(OUT)/logs/reports.log; exit 1; }
+	cat $@
+
+reports: $(OUT)/reports/placed.txt
+
+# global route of the placed database, to judge congestion
+congestion: $(OUT)/repair.odb
+	env BUILD=$(OUT) VIEWS=$(VIEWS) PERIOD=$(PERIOD) STAGE_IN=$(OUT)/repair.odb \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/congestion.tcl \
+	  > $(OUT)/logs/congestion.log 2>&1
+	grep -i -E "overflow|GRT-01" $(OUT)/logs/congestion.log | tail -20
+
+# continuous integration: the bench, the flow through placement, the early
+# sign-off of the placed database and the floorplan check
+ci: ci-bench ci-early ci-floorplan
+
+ci-bench:
+	signoff run signoff/ace.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-bench
+
+ci-flow: $(OUT)/detail_place.odb
+
+ci-early: ci-flow
+	signoff run signoff/ace.toml -j $(NUM_CORES) --early $(OUT)/detail_place.odb --out $(SIGNOFF_OUT)/ci-early
+
+ci-floorplan: ci-flow
+	env BUILD=$(OUT) PLACED=$(OUT)/detail_place.odb openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	  scripts/check_floorplan.tcl
+
+signoff-early: $(OUT)/synth/ace.v
+	signoff run signoff/ace.toml -j $(NUM_CORES) --early $(OUT)/synth/ace.v --out $(SIGNOFF_OUT)/early-synth
+
+clean:
+	rm -rf $(OUT)

@@ -1,0 +1,100 @@
+# Bosna-ACE, level ace
+include = "signoff/ace.limits.toml"
+design = "design.json"
+
+# Both clocks come from one root outside the block, with rising edges aligned.
+related_clocks = [["core_clk", "axil_clk"]]
+
+[vars]
+period = "12.594"
+
+[files]
+synth = "build/flow/synth/ace.v"
+odb = "build/flow/final/ace.odb"
+gds = "build/flow/final/ace.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { PERIOD = "$period" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# ports that the locked limits leave out, functional mode
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+input_ns = [0, 0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 40]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 40]
+load_ff = 10
+
+# every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# The flow reads run-time copies of the SRAM LEFs with antenna gate areas on the
+# input pins, so that the router protects the nets into them.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tests/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty limits the input slew on address and mask pins to 0.04 ns, which no cell meets; the SDC holds them to 0.75 ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "outside resets, each taken by a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers and the tester drives each reset in step with its clock"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flop by a scan flop and stitches the chains after synthesis"

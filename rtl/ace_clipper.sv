@@ -2,7 +2,8 @@
 // the clip level. The power I*I + Q*Q is summed in one carry-save tree of folded
 // squares, normalised by an even shift, and its leading bits pick RS(i) from
 // the table. The product A * RS(i) is shifted back by the normalisation and
-// limited. The noise products themselves are formed by the engine's output
+// limited, and the factor is registered. Both wide sums are added in two halves, the carry out of the lower
+// half registered with the upper halves. The noise products themselves are formed by the engine's output
 // multipliers, which are idle during the clip pass.
 module ace_clipper #(
   parameter int LANES = 4
@@ -17,12 +18,12 @@ module ace_clipper #(
   // Lane 0's factor multiplier forms A * A in the first cycles of the pass,
   // before the first sample reaches it, so we need no multiplier of our own
   // for the clip threshold.
-  logic [2:0]  load_delay;
+  logic [3:0]  load_delay;
   logic [29:0] level_square;
   logic [16:0] level_triple;
 
   always_ff @(posedge clk) begin
-    load_delay <= {load_delay[1:0], load_level};
+    load_delay <= {load_delay[2:0], load_level};
     level_triple <= 17'(level) + {1'b0, level, 1'b0};
   end
 
@@ -72,12 +73,23 @@ module ace_clipper #(
 
     logic [31:0] power_sum;
     logic [31:0] power_carry;
+    logic [16:0] power_low;
+    logic [15:0] power_low_q;
+    logic        power_low_carry_q;
+    logic [15:0] power_high_sum;
+    logic [15:0] power_high_carry;
     logic [31:0] power;
+
+    assign power_low = 17'(power_sum[15:0]) + 17'(power_carry[15:0]);
 
     always_ff @(posedge clk) begin
       power_sum <= tree_sum;
       power_carry <= tree_carry;
-      power <= power_sum + power_carry;
+      power_low_q <= power_low[15:0];
+      power_low_carry_q <= power_low[16];
+      power_high_sum <= power_sum[31:16];
+      power_high_carry <= power_carry[31:16];
+      power <= {power_high_sum + power_high_carry + 16'(power_low_carry_q), power_low_q};
     end
 
     // normalise: shift counts the leading zero bit pairs, so t = shift - 1
@@ -97,13 +109,26 @@ module ace_clipper #(
       end
     end
 
-    assign padded = {power, 5'd0};
+    // The shift count and the clip test are registered with the power before
+    // the table index is picked by the shift.
+    logic [31:0] power_q;
+    logic [3:0]  shift_a;
+    logic        over_a;
+
     assign over = power > {2'b00, level_square};
 
     always_ff @(posedge clk) begin
-      shift_q <= shift;
-      index_q <= padded[36 - 2*shift -: 7];
-      over_q <= over;
+      power_q <= power;
+      shift_a <= shift;
+      over_a <= over;
+    end
+
+    assign padded = {power_q, 5'd0};
+
+    always_ff @(posedge clk) begin
+      shift_q <= shift_a;
+      index_q <= padded[36 - 2*shift_a -: 7];
+      over_q <= over_a;
     end
 
     // table
@@ -138,11 +163,18 @@ module ace_clipper #(
     logic [29:0]      product_tree_carry;
     logic [29:0]      product_sum;
     logic [29:0]      product_carry;
+    logic [15:0]      product_low;
+    logic [14:0]      product_low_q;
+    logic             product_low_carry_q;
+    logic [14:0]      product_high_sum;
+    logic [14:0]      product_high_carry;
     logic [29:0]      product;
     logic [3:0]       shift_3q;
     logic [3:0]       shift_4q;
+    logic [3:0]       shift_5q;
     logic             over_3q;
     logic             over_4q;
+    logic             over_5q;
 
     always_comb begin
       for (int d = 0; d < 8; d++) begin
@@ -159,6 +191,8 @@ module ace_clipper #(
       end
     end
 
+    assign product_low = 16'(product_sum[14:0]) + 16'(product_carry[14:0]);
+
     ace_csa_tree #(
       .N    (30),
       .ROWS (8)
@@ -171,24 +205,32 @@ module ace_clipper #(
     always_ff @(posedge clk) begin
       product_sum <= product_tree_sum;
       product_carry <= product_tree_carry;
-      product <= product_sum + product_carry;
+      product_low_q <= product_low[14:0];
+      product_low_carry_q <= product_low[15];
+      product_high_sum <= product_sum[29:15];
+      product_high_carry <= product_carry[29:15];
+      product <= {product_high_sum + product_high_carry + 15'(product_low_carry_q), product_low_q};
       shift_3q <= shift_qq;
       shift_4q <= shift_3q;
+      shift_5q <= shift_4q;
       over_3q <= over_qq;
       over_4q <= over_3q;
+      over_5q <= over_4q;
     end
 
     // G = floor(A * RS / 2^(15 - shift)), limited to 32,767
     logic [29:0] scaled;
     logic [14:0] gain;
 
-    assign scaled = product >> (4'd15 - shift_4q);
+    assign scaled = product >> (4'd15 - shift_5q);
     assign gain = (scaled[29:15] != 15'd0) ? 15'h7FFF : scaled[14:0];
-    assign factor[l] = over_4q ? {2'b11, gain} : 17'd0;
+    always_ff @(posedge clk) begin
+      factor[l] <= over_5q ? {2'b11, gain} : 17'd0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (load_delay[2]) begin
+    if (load_delay[3]) begin
       level_square <= g_lane[0].product;
     end
   end

@@ -1,7 +1,8 @@
 // Complex truncated product, (tmul(ar,wr) - tmul(ai,wi), tmul(ar,wi) + tmul(ai,wr)),
-// each part saturated to 16 bits, two registers deep. The four trees are
-// registered in carry-save form and the second cycle adds them with their low
-// carries.
+// each part saturated to 16 bits, four registers deep. The four trees are
+// registered in carry-save form, the second cycle compresses each part with the
+// low carries to one carry-save pair, the third adds the lower half of it with
+// the carry out registered, and the fourth adds the upper half and saturates.
 module ace_cmul #(
   parameter int WA = 16,
   parameter int WB = 16,
@@ -81,7 +82,6 @@ module ace_cmul #(
   assign real_c2 = {(real_s1[WR-2:0] & real_c1[WR-2:0])
                     | (real_s1[WR-2:0] & real_d[WR-2:0])
                     | (real_c1[WR-2:0] & real_d[WR-2:0]), real_bit};
-  assign real_total = real_s2 + real_c2;
 
   // imaginary part, T2 + T3
   logic [WR-1:0] imag_c;
@@ -104,7 +104,50 @@ module ace_cmul #(
   assign imag_c2 = {(imag_s1[WR-2:0] & imag_c1[WR-2:0])
                     | (imag_s1[WR-2:0] & imag_d[WR-2:0])
                     | (imag_c1[WR-2:0] & imag_d[WR-2:0]), imag_bit};
-  assign imag_total = imag_s2 + imag_c2;
+
+  // Compressed parts, registered in carry-save form
+  logic [WR-1:0] real_s2_q;
+  logic [WR-1:0] real_c2_q;
+  logic [WR-1:0] imag_s2_q;
+  logic [WR-1:0] imag_c2_q;
+
+  always_ff @(posedge clk) begin
+    real_s2_q <= real_s2;
+    real_c2_q <= real_c2;
+    imag_s2_q <= imag_s2;
+    imag_c2_q <= imag_c2;
+  end
+
+  // Lower half added, the carry out of it registered with the upper halves
+  localparam int HALF = WR / 2;
+
+  logic [HALF:0]      real_low;
+  logic [HALF:0]      imag_low;
+  logic [HALF-1:0]    real_low_q;
+  logic [HALF-1:0]    imag_low_q;
+  logic               real_carry_q;
+  logic               imag_carry_q;
+  logic [WR-HALF-1:0] real_high_s_q;
+  logic [WR-HALF-1:0] real_high_c_q;
+  logic [WR-HALF-1:0] imag_high_s_q;
+  logic [WR-HALF-1:0] imag_high_c_q;
+
+  assign real_low = (HALF+1)'(real_s2_q[HALF-1:0]) + (HALF+1)'(real_c2_q[HALF-1:0]);
+  assign imag_low = (HALF+1)'(imag_s2_q[HALF-1:0]) + (HALF+1)'(imag_c2_q[HALF-1:0]);
+
+  always_ff @(posedge clk) begin
+    real_low_q <= real_low[HALF-1:0];
+    imag_low_q <= imag_low[HALF-1:0];
+    real_carry_q <= real_low[HALF];
+    imag_carry_q <= imag_low[HALF];
+    real_high_s_q <= real_s2_q[WR-1:HALF];
+    real_high_c_q <= real_c2_q[WR-1:HALF];
+    imag_high_s_q <= imag_s2_q[WR-1:HALF];
+    imag_high_c_q <= imag_c2_q[WR-1:HALF];
+  end
+
+  assign real_total = {real_high_s_q + real_high_c_q + (WR-HALF)'(real_carry_q), real_low_q};
+  assign imag_total = {imag_high_s_q + imag_high_c_q + (WR-HALF)'(imag_carry_q), imag_low_q};
 
   function automatic logic signed [15:0] saturate(logic [WR-1:0] value);
     logic signed [WR-1:0] signed_value;

@@ -1,9 +1,10 @@
 // Step divider, min(max(floor(N * 256 / D), 0), cap), 0 for D <= 0.
-// We run a restoring division over 17 compares, each split into a low and a
-// high half cycle so that no carry chain is longer than 24 bits. The first
+// We run a restoring division over 17 compares, each split into a low, a
+// middle and a high third cycle so that no carry chain is longer than 16 bits.
+// The first
 // compare tests floor(N / 256) >= D, which means a quotient of 2^16 or more,
 // so the step is the cap. The other 16 bring in N[7:0] and eight zeros and
-// give the quotient bits. The result lands 36 cycles after start.
+// give the quotient bits. The result lands 53 cycles after start.
 module ace_divider (
   input  logic               clk,
   input  logic               rst,
@@ -15,9 +16,10 @@ module ace_divider (
   output logic [15:0]        step
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     LOW,
+    MID,
     HIGH,
     FINISH
   } state_t;
@@ -30,12 +32,15 @@ module ace_divider (
   logic [47:0] partial;
   logic [46:0] divisor;
   logic [7:0]  dividend_bits;
-  logic [23:0] low_difference;
+  logic [15:0] low_difference;
   logic        low_borrow;
+  logic [15:0] mid_difference;
+  logic        mid_borrow;
   logic [15:0] quotient;
 
-  logic [24:0] low_sum;
-  logic [24:0] high_sum;
+  logic [16:0] low_sum;
+  logic [16:0] mid_sum;
+  logic [16:0] high_sum;
   logic        fits;
   // The remainder stays below the divisor, so its top bit is never used.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -44,10 +49,11 @@ module ace_divider (
   logic [15:0] result;
 
   // Split compare
-  assign low_sum = {1'b0, partial[23:0]} - {1'b0, divisor[23:0]};
-  assign high_sum = {1'b0, partial[47:24]} - {2'b0, divisor[46:24]} - {24'b0, low_borrow};
-  assign fits = ~high_sum[24];
-  assign remainder = fits ? {high_sum[23:0], low_difference} : partial;
+  assign low_sum = {1'b0, partial[15:0]} - {1'b0, divisor[15:0]};
+  assign mid_sum = {1'b0, partial[31:16]} - {1'b0, divisor[31:16]} - {16'b0, low_borrow};
+  assign high_sum = {1'b0, partial[47:32]} - {2'b0, divisor[46:32]} - {16'b0, mid_borrow};
+  assign fits = ~high_sum[16];
+  assign remainder = fits ? {high_sum[15:0], mid_difference, low_difference} : partial;
 
   // Cap and sign cases
   always_comb begin
@@ -77,6 +83,9 @@ module ace_divider (
           end
         end
         LOW: begin
+          state <= MID;
+        end
+        MID: begin
           state <= HIGH;
         end
         HIGH: begin
@@ -107,8 +116,13 @@ module ace_divider (
     end
 
     if (state == LOW) begin
-      low_difference <= low_sum[23:0];
-      low_borrow <= low_sum[24];
+      low_difference <= low_sum[15:0];
+      low_borrow <= low_sum[16];
+    end
+
+    if (state == MID) begin
+      mid_difference <= mid_sum[15:0];
+      mid_borrow <= mid_sum[16];
     end
 
     if (state == HIGH) begin

@@ -34,8 +34,8 @@ module ace_engine #(
 
   // Pipeline positions, counted from the cycle in which the reads are
   // requested. The transforms write at WRITE_TAP, the clip pass at CLIP_TAP.
-  localparam int WRITE_TAP = 8;
-  localparam int CLIP_TAP = 12;
+  localparam int WRITE_TAP = 11;
+  localparam int CLIP_TAP = 18;
 
   function automatic logic [1:0] digit_sum(logic [7:0] c);
     return c[1:0] + c[3:2] + c[5:4] + c[7:6];
@@ -179,10 +179,10 @@ module ace_engine #(
   );
 
   // Butterfly count along the pipeline, position 0 is the read request
-  logic [5:0][8:0] count_d;
+  logic [6:0][8:0] count_d;
 
   always_ff @(posedge datapath_clk) begin
-    count_d <= {count_d[4:0], count};
+    count_d <= {count_d[5:0], count};
   end
 
   // Stage kinds and the slot digit position, on the issue and the write side.
@@ -225,7 +225,7 @@ module ace_engine #(
     end
   end
 
-  // The cells for the next phase are read two cycles after the grid read of
+  // The cells for the next phase are read three cycles after the grid read of
   // their butterfly, so they meet the butterfly outputs at the multipliers.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -233,8 +233,8 @@ module ace_engine #(
         st_rd_en[b] = valid_d[0];
         st_rd_addr[b] = count_d[0][7:0];
       end else begin
-        st_rd_en[b] = valid_d[2] && rotate_ahead && count_d[2][8];
-        st_rd_addr[b] = count_d[2][7:0];
+        st_rd_en[b] = valid_d[3] && rotate_ahead && count_d[3][8];
+        st_rd_addr[b] = count_d[3][7:0];
       end
     end
   end
@@ -355,23 +355,29 @@ module ace_engine #(
   logic [3:0][17:0] spread_real;
   logic [3:0][17:0] spread_imag;
 
+  // The sums and differences of the slot pairs are registered before the
+  // second adds.
+  logic signed [17:0] sum_02_real;
+  logic signed [17:0] sum_02_imag;
+  logic signed [17:0] sum_13_real;
+  logic signed [17:0] sum_13_imag;
+  logic signed [17:0] diff_02_real;
+  logic signed [17:0] diff_02_imag;
+  logic signed [17:0] diff_13_real;
+  logic signed [17:0] diff_13_imag;
+
+  always_ff @(posedge datapath_clk) begin
+    sum_02_real <= 18'(signed'(x_real[0])) + 18'(signed'(x_real[2]));
+    sum_02_imag <= 18'(signed'(x_imag[0])) + 18'(signed'(x_imag[2]));
+    sum_13_real <= 18'(signed'(x_real[1])) + 18'(signed'(x_real[3]));
+    sum_13_imag <= 18'(signed'(x_imag[1])) + 18'(signed'(x_imag[3]));
+    diff_02_real <= 18'(signed'(x_real[0])) - 18'(signed'(x_real[2]));
+    diff_02_imag <= 18'(signed'(x_imag[0])) - 18'(signed'(x_imag[2]));
+    diff_13_real <= 18'(signed'(x_real[1])) - 18'(signed'(x_real[3]));
+    diff_13_imag <= 18'(signed'(x_imag[1])) - 18'(signed'(x_imag[3]));
+  end
+
   always_comb begin
-    logic signed [17:0] sum_02_real;
-    logic signed [17:0] sum_02_imag;
-    logic signed [17:0] sum_13_real;
-    logic signed [17:0] sum_13_imag;
-    logic signed [17:0] diff_02_real;
-    logic signed [17:0] diff_02_imag;
-    logic signed [17:0] diff_13_real;
-    logic signed [17:0] diff_13_imag;
-    sum_02_real = 18'(signed'(x_real[0])) + 18'(signed'(x_real[2]));
-    sum_02_imag = 18'(signed'(x_imag[0])) + 18'(signed'(x_imag[2]));
-    sum_13_real = 18'(signed'(x_real[1])) + 18'(signed'(x_real[3]));
-    sum_13_imag = 18'(signed'(x_imag[1])) + 18'(signed'(x_imag[3]));
-    diff_02_real = 18'(signed'(x_real[0])) - 18'(signed'(x_real[2]));
-    diff_02_imag = 18'(signed'(x_imag[0])) - 18'(signed'(x_imag[2]));
-    diff_13_real = 18'(signed'(x_real[1])) - 18'(signed'(x_real[3]));
-    diff_13_imag = 18'(signed'(x_imag[1])) - 18'(signed'(x_imag[3]));
     spread_real[0] = sum_02_real + sum_13_real;
     spread_imag[0] = sum_02_imag + sum_13_imag;
     spread_real[2] = sum_02_real - sum_13_real;
@@ -422,7 +428,10 @@ module ace_engine #(
   // A forward stage s takes the twiddle of the location it writes in stage
   // s + 1, tw(-m * j * 1024 / L) with that stage's slot m, position j and
   // span L. Forward stage 4 takes the pre-rotation tw(k * p) of the next phase.
+  // The products are registered a cycle before they are shifted into place.
 
+  logic [3:0][9:0] index_product;
+  logic [3:0][9:0] index_product_q;
   logic [3:0][9:0] output_index;
   logic [3:0][9:0] output_index_q;
   logic            conjugate_q;
@@ -431,27 +440,35 @@ module ace_engine #(
     logic [7:0] c;
     logic [7:0] j;
     logic [1:0] m;
-    logic [9:0] product;
     c = count_d[2][7:0];
     j = 8'd0;
     m = 2'd0;
-    product = 10'd0;
     for (int q = 0; q < 4; q++) begin
-      output_index[q] = 10'd0;
+      index_product[q] = 10'd0;
       if (inverse) begin
         j = c & ((8'd1 << (2 * (3'd4 - stage))) - 8'd1);
-        product = 10'(q) * 10'(j);
-        output_index[q] = product << (2 * stage);
+        index_product[q] = 10'(q) * 10'(j);
       end else if (forward && stage != 3'd4) begin
         m = c[2*stage +: 2];
         j = 8'(q << (2 * stage)) | (c & ((8'd1 << (2 * stage)) - 8'd1));
-        product = 10'(m) * 10'(j);
-        output_index[q] = product << (2 * (3'd3 - stage));
+        index_product[q] = 10'(m) * 10'(j);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      output_index[q] = 10'd0;
+      if (inverse) begin
+        output_index[q] = index_product_q[q] << (2 * stage);
+      end else if (forward && stage != 3'd4) begin
+        output_index[q] = index_product_q[q] << (2 * (3'd3 - stage));
       end
     end
   end
 
   always_ff @(posedge datapath_clk) begin
+    index_product_q <= index_product;
     output_index_q <= output_index;
     conjugate_q <= forward;
   end
@@ -476,7 +493,7 @@ module ace_engine #(
 
   ace_phase_twiddle u_phase_twiddle (
     .clk      (datapath_clk),
-    .position (count_d[3][7:0]),
+    .position (count_d[4][7:0]),
     .phase    (phase_q + 2'd1),
     .cosine   (rotation_cosine),
     .sine     (rotation_sine)
@@ -486,7 +503,7 @@ module ace_engine #(
 
   logic [CLIP_LANES-1:0][31:0]      clip_sample;
   logic [CLIP_LANES-1:0][16:0]      clip_factor;
-  logic [4:0][CLIP_LANES-1:0][31:0] sample_delay;
+  logic [8:0][CLIP_LANES-1:0][31:0] sample_delay;
   logic [CLIP_LANES-1:0][31:0]      slot_sample;
 
   always_comb begin
@@ -511,7 +528,7 @@ module ace_engine #(
   );
 
   always_ff @(posedge datapath_clk) begin
-    sample_delay <= {sample_delay[3:0], slot_sample};
+    sample_delay <= {sample_delay[7:0], slot_sample};
   end
 
   // Output multiplier operands: the butterfly outputs for the inverse stages,
@@ -533,8 +550,8 @@ module ace_engine #(
         weight_imag[q] <= 16'd0;
         if (q < CLIP_LANES) begin
           operand_real[q] <= 18'(signed'(clip_factor[q]));
-          weight_real[q] <= sample_delay[4][q][15:0];
-          weight_imag[q] <= sample_delay[4][q][31:16];
+          weight_real[q] <= sample_delay[8][q][15:0];
+          weight_imag[q] <= sample_delay[8][q][31:16];
         end
       end else if (inverse) begin
         operand_real[q] <= butterfly_real[q];
@@ -584,13 +601,13 @@ module ace_engine #(
     if (rst) begin
       fwd_valid <= 1'b0;
     end else begin
-      fwd_valid <= valid_d[5] && last_forward_stage;
+      fwd_valid <= valid_d[6] && last_forward_stage;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    fwd_bin <= count_d[5];
-    if (count_d[5][8]) begin
+    fwd_bin <= count_d[6];
+    if (count_d[6][8]) begin
       fwd_data[0] <= {half_imag[1], half_real[1]};
       fwd_data[1] <= {half_imag[3], half_real[3]};
     end else begin

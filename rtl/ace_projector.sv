@@ -26,9 +26,9 @@ module ace_projector (
 );
 
   // Pipeline stages, counted in cycles after the beat is on the inputs
-  localparam int PRODUCT_LATENCY = 2;
+  localparam int PRODUCT_LATENCY = 3;
   localparam int TWIDDLE = 4;
-  localparam int ROTATED = TWIDDLE + PRODUCT_LATENCY + 1;
+  localparam int ROTATED = TWIDDLE + PRODUCT_LATENCY + 2;
   localparam int ACC_READ = ROTATED - 4;
   localparam int SUMMED = ROTATED + 1;
   localparam int STORE_READ = SUMMED - 4;
@@ -36,7 +36,7 @@ module ace_projector (
   localparam int PROJECTED = SUMMED + 2;
   localparam int SQUARES = SUMMED + PRODUCT_LATENCY;
   localparam int CROSSES = PROJECTED + PRODUCT_LATENCY;
-  localparam int LAST = CROSSES + 2;
+  localparam int LAST = CROSSES + 5;
 
   // Pass control
   logic [1:0]    pass_phase;
@@ -186,12 +186,16 @@ module ace_projector (
     end
   endfunction
 
+  // The sums of the products are registered before they are saturated.
+  logic signed [17:0] rotated_sum [2][2];
   logic signed [15:0] rotated [2][2];
 
   always_ff @(posedge datapath_clk) begin
     for (int l = 0; l < 2; l++) begin
-      rotated[l][0] <= saturate(product_rr[l] - product_ii[l]);
-      rotated[l][1] <= saturate(product_ri[l] + product_ir[l]);
+      rotated_sum[l][0] <= product_rr[l] - product_ii[l];
+      rotated_sum[l][1] <= product_ri[l] + product_ir[l];
+      rotated[l][0] <= saturate(rotated_sum[l][0]);
+      rotated[l][1] <= saturate(rotated_sum[l][1]);
     end
   end
 
@@ -360,11 +364,36 @@ module ace_projector (
   end
 
   // Each term is at most about 2^22 and a pass has 2,048 of them, so 36 bits
-  // hold either sum exactly.
+  // hold either sum exactly. The four terms of a beat are compressed to a
+  // carry-save pair, which is added in two halves with the carry out of the
+  // lower half registered. The sums are kept in two halves with the carry out
+  // of the lower half added into the upper half in the cycle after.
   logic signed [25:0] square_beat;
   logic signed [25:0] cross_beat;
   logic signed [35:0] numerator;
   logic signed [35:0] denominator;
+  logic [25:0]        square_save [2];
+  logic [25:0]        cross_save [2];
+  logic [12:0]        square_low_q;
+  logic [12:0]        cross_low_q;
+  logic               square_low_carry_q;
+  logic               cross_low_carry_q;
+  logic [12:0]        square_high_q [2];
+  logic [12:0]        cross_high_q [2];
+  logic [13:0]        square_low;
+  logic [13:0]        cross_low;
+  logic [35:0]        square_wide;
+  logic [35:0]        cross_wide;
+  logic [18:0]        numerator_low;
+  logic [18:0]        denominator_low;
+  logic [17:0]        numerator_low_q;
+  logic [17:0]        denominator_low_q;
+  logic [17:0]        numerator_high_q;
+  logic [17:0]        denominator_high_q;
+  logic               numerator_carry_q;
+  logic               denominator_carry_q;
+  logic               square_add;
+  logic               cross_add;
 
   logic signed [23:0] square_kept [2][2];
   logic signed [23:0] cross_kept [2][2];
@@ -378,22 +407,70 @@ module ace_projector (
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    square_beat <= 26'(square_kept[0][0]) + 26'(square_kept[0][1]) + 26'(square_kept[1][0]) + 26'(square_kept[1][1]);
-    cross_beat <= 26'(cross_kept[0][0]) + 26'(cross_kept[0][1]) + 26'(cross_kept[1][0]) + 26'(cross_kept[1][1]);
+  // Four 26-bit rows to a sum and a carry row, two 3:2 levels
+  function automatic logic [1:0][25:0] compress(logic [25:0] a, logic [25:0] b,
+                                                logic [25:0] c, logic [25:0] d);
+    logic [25:0] s1;
+    logic [25:0] c1;
+    logic [25:0] s2;
+    logic [25:0] c2;
+    s1 = a ^ b ^ c;
+    c1 = {(a[24:0] & b[24:0]) | (a[24:0] & c[24:0]) | (b[24:0] & c[24:0]), 1'b0};
+    s2 = s1 ^ c1 ^ d;
+    c2 = {(s1[24:0] & c1[24:0]) | (s1[24:0] & d[24:0]) | (c1[24:0] & d[24:0]), 1'b0};
+    return {c2, s2};
+  endfunction
 
+  always_ff @(posedge datapath_clk) begin
+    {square_save[1], square_save[0]} <= compress(26'(square_kept[0][0]), 26'(square_kept[0][1]),
+                                                 26'(square_kept[1][0]), 26'(square_kept[1][1]));
+    {cross_save[1], cross_save[0]} <= compress(26'(cross_kept[0][0]), 26'(cross_kept[0][1]),
+                                               26'(cross_kept[1][0]), 26'(cross_kept[1][1]));
+  end
+
+  assign square_low = 14'(square_save[0][12:0]) + 14'(square_save[1][12:0]);
+  assign cross_low = 14'(cross_save[0][12:0]) + 14'(cross_save[1][12:0]);
+
+  always_ff @(posedge datapath_clk) begin
+    square_low_q <= square_low[12:0];
+    square_low_carry_q <= square_low[13];
+    square_high_q[0] <= square_save[0][25:13];
+    square_high_q[1] <= square_save[1][25:13];
+    cross_low_q <= cross_low[12:0];
+    cross_low_carry_q <= cross_low[13];
+    cross_high_q[0] <= cross_save[0][25:13];
+    cross_high_q[1] <= cross_save[1][25:13];
+    square_beat <= {square_high_q[0] + square_high_q[1] + 13'(square_low_carry_q), square_low_q};
+    cross_beat <= {cross_high_q[0] + cross_high_q[1] + 13'(cross_low_carry_q), cross_low_q};
+  end
+
+  assign square_add = beat[SQUARES+3] && last_phase;
+  assign cross_add = beat[CROSSES+3] && last_phase;
+  assign square_wide = square_add ? {{10{square_beat[25]}}, square_beat} : 36'd0;
+  assign cross_wide = cross_add ? {{10{cross_beat[25]}}, cross_beat} : 36'd0;
+  assign numerator_low = 19'(numerator_low_q) + 19'(square_wide[17:0]);
+  assign denominator_low = 19'(denominator_low_q) + 19'(cross_wide[17:0]);
+
+  always_ff @(posedge datapath_clk) begin
     if (start) begin
-      numerator <= 36'sd0;
-      denominator <= 36'sd0;
+      numerator_low_q <= 18'd0;
+      numerator_high_q <= 18'd0;
+      numerator_carry_q <= 1'b0;
+      denominator_low_q <= 18'd0;
+      denominator_high_q <= 18'd0;
+      denominator_carry_q <= 1'b0;
     end else begin
-      if (beat[SQUARES+1] && last_phase) begin
-        numerator <= numerator + 36'(square_beat);
-      end
-      if (beat[CROSSES+1] && last_phase) begin
-        denominator <= denominator + 36'(cross_beat);
-      end
+      numerator_low_q <= numerator_low[17:0];
+      numerator_carry_q <= numerator_low[18];
+      numerator_high_q <= numerator_high_q + square_wide[35:18] + 18'(numerator_carry_q);
+      denominator_low_q <= denominator_low[17:0];
+      denominator_carry_q <= denominator_low[18];
+      denominator_high_q <= denominator_high_q + cross_wide[35:18] + 18'(denominator_carry_q);
     end
   end
+
+  assign numerator = {numerator_high_q, numerator_low_q};
+  assign denominator = {denominator_high_q, denominator_low_q};
 
   assign sum_n = 48'(numerator);
   assign sum_d = 48'(denominator);

@@ -25,14 +25,15 @@ module ace_update (
 );
 
   // Stages, counted in cycles after the read request
-  localparam int PRODUCT_LATENCY = 2;
+  localparam int PRODUCT_LATENCY = 3;
   localparam int ARRIVED = 3;
   localparam int RESULT = ARRIVED + 1 + PRODUCT_LATENCY;
-  localparam int DEPTH = 4;
+  localparam int SELECT = RESULT + 1;
+  localparam int DEPTH = 6;
 
   // Visit order
   // We alternate between the bank pairs 0/2 and 1/3 on every visit, so each
-  // bank sees a read every other cycle and four slots cover the round trip
+  // bank sees a read every other cycle and six slots cover the round trip
   // from read to granted write.
   logic       busy;
   logic [9:0] visit;
@@ -40,13 +41,13 @@ module ace_update (
   logic       issue;
   logic [1:0] lower_bank;
   logic [1:0] upper_bank;
-  logic [2:0] outstanding [4];
+  logic [3:0] outstanding [4];
   logic       datapath_clk;
 
   assign bin = {visit[0], visit[8:1]};
   assign lower_bank = {1'b0, bin[8]};
   assign upper_bank = {1'b1, bin[8]};
-  assign issue = busy && !visit[9] && outstanding[lower_bank] < 3'(DEPTH) && outstanding[upper_bank] < 3'(DEPTH);
+  assign issue = busy && !visit[9] && outstanding[lower_bank] < 4'(DEPTH) && outstanding[upper_bank] < 4'(DEPTH);
 
   assign acc_rd_en = issue;
   assign acc_rd_addr = bin;
@@ -68,20 +69,20 @@ module ace_update (
   );
 
   // Read tracking
-  logic [RESULT:1] in_flight;
-  logic [8:0]      flight_bin [1:RESULT];
+  logic [SELECT:1] in_flight;
+  logic [8:0]      flight_bin [1:SELECT];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_flight <= '0;
     end else begin
-      in_flight <= {in_flight[RESULT-1:1], issue};
+      in_flight <= {in_flight[SELECT-1:1], issue};
     end
   end
 
   always_ff @(posedge datapath_clk) begin
     flight_bin[1] <= bin;
-    for (int s = 2; s <= RESULT; s++) begin
+    for (int s = 2; s <= SELECT; s++) begin
       flight_bin[s] <= flight_bin[s-1];
     end
   end
@@ -89,9 +90,9 @@ module ace_update (
   // Cells and corrections
   logic [31:0]        stored [2];
   logic signed [13:0] component [ARRIVED+1:RESULT][2][2];
-  logic [3:0]         code [ARRIVED+1:RESULT][2];
-  logic               data_bin [ARRIVED+1:RESULT][2];
-  logic               outer [ARRIVED+1:RESULT][2][2];
+  logic [3:0]         code [ARRIVED+1:SELECT][2];
+  logic               data_bin [ARRIVED+1:SELECT][2];
+  logic               outer [ARRIVED+1:SELECT][2][2];
   logic signed [22:0] increment [2][2];
 
   assign stored[0] = st_rd_data[{1'b0, flight_bin[ARRIVED][8]}];
@@ -130,53 +131,75 @@ module ace_update (
 
     for (int s = ARRIVED + 2; s <= RESULT; s++) begin
       component[s] <= component[s-1];
+    end
+    for (int s = ARRIVED + 2; s <= SELECT; s++) begin
       code[s] <= code[s-1];
       data_bin[s] <= data_bin[s-1];
       outer[s] <= outer[s-1];
     end
   end
 
-  // Outer bound, max(L, |x|)
-  logic [13:0] bound [2][2];
+  // Outer bound, max(L, |x|), one cycle ahead of the increment, and the
+  // component less the bound and one, and plus the bound, for the two bound
+  // tests.
+  logic [13:0]        bound_early [2][2];
+  logic [13:0]        bound [2][2];
+  logic signed [23:0] part_above [2][2];
+  logic signed [23:0] part_below [2][2];
 
   always_ff @(posedge datapath_clk) begin
     for (int l = 0; l < 2; l++) begin
       for (int c = 0; c < 2; c++) begin
         logic [13:0] magnitude;
-        magnitude = component[RESULT-1][l][c][13] ? 14'd0 - component[RESULT-1][l][c] : component[RESULT-1][l][c];
-        bound[l][c] <= magnitude > 14'(ext_limit) ? magnitude : 14'(ext_limit);
+        magnitude = component[RESULT-2][l][c][13] ? 14'd0 - component[RESULT-2][l][c] : component[RESULT-2][l][c];
+        bound_early[l][c] <= magnitude > 14'(ext_limit) ? magnitude : 14'(ext_limit);
+        bound[l][c] <= bound_early[l][c];
+        part_above[l][c] <= 24'(component[RESULT-1][l][c]) - 24'($signed({1'b0, bound_early[l][c]})) - 24'sd1;
+        part_below[l][c] <= 24'(component[RESULT-1][l][c]) + 24'($signed({1'b0, bound_early[l][c]}));
       end
     end
   end
 
-  // New component values
+  // New component values. The sum and the signs of the two bound tests are
+  // registered, and the limits are applied in the cycle after.
+  logic signed [23:0] value_q [2][2];
+  logic               above_q [2][2];
+  logic               below_q [2][2];
+  logic [13:0]        bound_q [2][2];
+
+  always_ff @(posedge datapath_clk) begin
+    for (int l = 0; l < 2; l++) begin
+      for (int c = 0; c < 2; c++) begin
+        logic signed [23:0] above;
+        logic signed [23:0] below;
+        value_q[l][c] <= 24'(component[RESULT][l][c]) + 24'(increment[l][c]);
+        above = part_above[l][c] + 24'(increment[l][c]);
+        below = part_below[l][c] + 24'(increment[l][c]);
+        above_q[l][c] <= above[23];
+        below_q[l][c] <= below[23];
+        bound_q[l][c] <= bound[l][c];
+      end
+    end
+  end
+
   logic [31:0] written [2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      written[l][31:28] = code[RESULT][l];
+      written[l][31:28] = code[SELECT][l];
       for (int c = 0; c < 2; c++) begin
-        logic signed [23:0] value;
-        // Only the signs of these two sums are used.
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic signed [23:0] above;
-        logic signed [23:0] below;
-        /* verilator lint_on UNUSEDSIGNAL */
         logic signed [13:0] saturated;
-        value = 24'(component[RESULT][l][c]) + 24'(increment[l][c]);
-        above = 24'(component[RESULT][l][c]) + 24'(increment[l][c]) - 24'($signed({1'b0, bound[l][c]})) - 24'sd1;
-        below = 24'(component[RESULT][l][c]) + 24'(increment[l][c]) + 24'($signed({1'b0, bound[l][c]}));
-        if (value > 24'sd8191) begin
+        if (value_q[l][c] > 24'sd8191) begin
           saturated = 14'sd8191;
-        end else if (value < -24'sd8192) begin
+        end else if (value_q[l][c] < -24'sd8192) begin
           saturated = -14'sd8192;
         end else begin
-          saturated = value[13:0];
+          saturated = value_q[l][c][13:0];
         end
-        if (outer[RESULT][l][c] && !above[23]) begin
-          written[l][14*c +: 14] = bound[l][c][13] ? 14'sd8191 : bound[l][c];
-        end else if (outer[RESULT][l][c] && below[23]) begin
-          written[l][14*c +: 14] = 14'd0 - bound[l][c];
+        if (outer[SELECT][l][c] && !above_q[l][c]) begin
+          written[l][14*c +: 14] = bound_q[l][c][13] ? 14'sd8191 : bound_q[l][c];
+        end else if (outer[SELECT][l][c] && below_q[l][c]) begin
+          written[l][14*c +: 14] = 14'd0 - bound_q[l][c];
         end else begin
           written[l][14*c +: 14] = saturated;
         end
@@ -190,22 +213,22 @@ module ace_update (
   logic [3:0]  drop;
   logic [3:0]  pop;
   logic [39:0] entry [4][DEPTH];
-  logic [1:0]  head [4];
-  logic [1:0]  tail [4];
-  logic [2:0]  fill [4];
+  logic [2:0]  head [4];
+  logic [2:0]  tail [4];
+  logic [3:0]  fill [4];
 
-  assign result_bank[0] = {1'b0, flight_bin[RESULT][8]};
-  assign result_bank[1] = {1'b1, flight_bin[RESULT][8]};
+  assign result_bank[0] = {1'b0, flight_bin[SELECT][8]};
+  assign result_bank[1] = {1'b1, flight_bin[SELECT][8]};
 
   always_comb begin
     push = 4'b0000;
     drop = 4'b0000;
-    push[result_bank[0]] = in_flight[RESULT] && data_bin[RESULT][0];
-    push[result_bank[1]] = in_flight[RESULT] && data_bin[RESULT][1];
-    drop[result_bank[0]] = in_flight[RESULT] && !data_bin[RESULT][0];
-    drop[result_bank[1]] = in_flight[RESULT] && !data_bin[RESULT][1];
+    push[result_bank[0]] = in_flight[SELECT] && data_bin[SELECT][0];
+    push[result_bank[1]] = in_flight[SELECT] && data_bin[SELECT][1];
+    drop[result_bank[0]] = in_flight[SELECT] && !data_bin[SELECT][0];
+    drop[result_bank[1]] = in_flight[SELECT] && !data_bin[SELECT][1];
     for (int b = 0; b < 4; b++) begin
-      st_wr_req[b] = fill[b] != 3'd0;
+      st_wr_req[b] = fill[b] != 4'd0;
       pop[b] = st_wr_req[b] && st_wr_gnt[b];
       {st_wr_addr[b], st_wr_data[b]} = entry[b][head[b]];
     end
@@ -214,7 +237,7 @@ module ace_update (
   always_ff @(posedge datapath_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (push[b]) begin
-        entry[b][tail[b]] <= {flight_bin[RESULT][7:0], written[b[1]]};
+        entry[b][tail[b]] <= {flight_bin[SELECT][7:0], written[b[1]]};
       end
     end
   end
@@ -226,10 +249,10 @@ module ace_update (
       visit <= 10'd0;
       done <= 1'b0;
       for (int b = 0; b < 4; b++) begin
-        head[b] <= 2'd0;
-        tail[b] <= 2'd0;
-        fill[b] <= 3'd0;
-        outstanding[b] <= 3'd0;
+        head[b] <= 3'd0;
+        tail[b] <= 3'd0;
+        fill[b] <= 4'd0;
+        outstanding[b] <= 4'd0;
       end
     end else begin
       done <= 1'b0;
@@ -239,21 +262,21 @@ module ace_update (
       end else if (issue) begin
         visit <= visit + 10'd1;
       end
-      if (busy && visit[9] && outstanding[0] == 3'd0 && outstanding[1] == 3'd0
-          && outstanding[2] == 3'd0 && outstanding[3] == 3'd0) begin
+      if (busy && visit[9] && outstanding[0] == 4'd0 && outstanding[1] == 4'd0
+          && outstanding[2] == 4'd0 && outstanding[3] == 4'd0) begin
         busy <= 1'b0;
         done <= 1'b1;
       end
       for (int b = 0; b < 4; b++) begin
         logic claimed;
         claimed = issue && (b[1:0] == lower_bank || b[1:0] == upper_bank);
-        outstanding[b] <= outstanding[b] + 3'(claimed) - 3'(pop[b]) - 3'(drop[b]);
-        fill[b] <= fill[b] + 3'(push[b]) - 3'(pop[b]);
+        outstanding[b] <= outstanding[b] + 4'(claimed) - 4'(pop[b]) - 4'(drop[b]);
+        fill[b] <= fill[b] + 4'(push[b]) - 4'(pop[b]);
         if (push[b]) begin
-          tail[b] <= tail[b] + 2'd1;
+          tail[b] <= (tail[b] == 3'(DEPTH - 1)) ? 3'd0 : tail[b] + 3'd1;
         end
         if (pop[b]) begin
-          head[b] <= head[b] + 2'd1;
+          head[b] <= (head[b] == 3'(DEPTH - 1)) ? 3'd0 : head[b] + 3'd1;
         end
       end
     end

@@ -404,8 +404,14 @@ iteration is four phases, the divide and a 512-cycle update pass.
 
 These figures assume drains of 12 cycles in the engine, 16 in the clipper
 and projector, 12 in the update and 70 for the divider. Each register
-added to the engine pipeline costs 40 cycles per iteration. The measured
-processing time is recorded with the RTL.
+added to the engine pipeline costs 40 cycles per iteration.
+
+The block is built with two lanes (see the floorplan section for the cell
+count that decided it). The RTL takes 43,429 cycles for three iterations,
+measured as the mean symbol interval of the testbench's sustained workload,
+which leaves 1,571 cycles of margin to the fixed latency. Its engine stage
+pipeline is 11 cycles from read request to write request, the clipper's 18,
+and the divider takes 53 cycles.
 
 Timing rule
 -----------
@@ -538,10 +544,18 @@ Floorplan
 The ten macros take most of the area. From their LEFs the 512x32 macro is
 683.10 by 416.54 um (284,539 um2) and the 256x32 macro 479.78 by 397.50 um
 (190,713 um2), so the macros cover 6 x 284,539 + 4 x 190,713 =
-2.470 mm2. With about 36,000 cells of 12 um2 the logic adds about
-0.43 mm2, and 45% utilization gives a core of about 6.4 mm2, or 3.6 by
-1.8 mm at 2:1. The synthesized cell area replaces the estimate, and the
-outline is fixed at RTL freeze.
+2.470 mm2. With about 36,000 cells of 12 um2 the logic would add about
+0.43 mm2, and 45% utilization would give a core of about 6.4 mm2, or 3.6
+by 1.8 mm at 2:1.
+
+The first synthesis replaced that estimate. At four clipper lanes the block
+came to 93,120 cells (run r01), most of them in the engine (49,695) and the
+projector (30,092), whose sixteen truncated products per cycle and seven
+twiddle table ports were not in the estimate. Two lanes save about 6,000
+cells, so ``CLIP_LANES`` is 2, the width nearest the planned count. The
+floorplan stage sizes the core from the synthesized area at 45%, which gave
+3,769 by 1,882 um (7.10 mm2) in run r01, and keeps the two macro rows and the
+band as below. The outline is fixed at RTL freeze.
 
 The macros stand in two rows with the logic in the band between them,
 following the data flow from west to east:
@@ -565,9 +579,11 @@ lower row placed R0 and the upper row mirrored about the x axis both face
 sequencer sit. Port 0 (``din0``, ``dout0``, ``wmask0``) faces the outer
 channels, which are at least 80 um wide, and holds the launch registers and
 the store's ``dout0`` capture registers. Macros in a row stand at least
-60 um apart. A row is 3 x 683.10 + 2 x 479.78 + 4 x 60 = 3,249 um long,
-which leaves about 175 um at each end of a 3.6 mm core. The band between
-the rows is about 1,800 - 2 x 80 - 416.54 - 416.54 = 807 um high.
+60 um apart, with a 10 um halo around each. A row is at least
+3 x 683.10 + 2 x 479.78 + 4 x 60 = 3,249 um long. On the 3,769 um core of
+run r01 the floorplan keeps 80 um at each end and spreads the rest evenly
+between the macros, and the band between the rows is about
+1,882 - 2 x 80 - 2 x 416.54 = 889 um high.
 
 The classifier sits at the west edge beside the store, next to the cell
 input pins. The output unit sits at the east edge beside the cell output

@@ -28,6 +28,7 @@ COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc $(OUT)/views/do
 
 .PHONY: all views synth floorplan pdn scan global_place detail_place place reports congestion ci \
         ci-bench ci-flow ci-early ci-floorplan signoff-early clean FORCE
+.DEFAULT_GOAL := all
 FORCE:
 
 all: reports

@@ -35,3 +35,20 @@ Runs
 WNS and TNS are setup at the slow corner (ss, 100 C, 1.60 V) and 12.594 ns,
 hold at the fast corner, with ideal clocks and placement estimates of the
 wires. Each run has its record beside this table.
+
+The floorplan check (``scripts/check_floorplan.tcl``, run by ``make ci``)
+passes on the placed database of every run above. It was seen to fail once,
+on a copy of the r02 floorplan with store bank 1 turned from MX to R0::
+
+  FAIL store_bank_1 orientation MX: is R0
+  INFO 0 chains stitched
+  72 passed, 1 failed
+
+Every flip-flop is a scan flip-flop after the scan stage, but the chains are
+not stitched yet, so ``scan_out`` is still tied off.
+
+A rehearsal of ``.ci/run`` on a clean clone of commit fb34413, with
+an empty HOME, passed in 706 s: lock, design and bench pass, mutants are
+open (25 of 30), the flow reaches detailed placement, the early sign-off of
+the placed database passes sdc, constrained, exceptions and placement, and
+the floorplan check passes.

@@ -37,7 +37,8 @@ hold at the fast corner, with ideal clocks and placement estimates of the
 wires. Each run has its record beside this table.
 
 The floorplan check (``scripts/check_floorplan.tcl``, run by ``make ci``)
-passes on the placed database of every run above. It was seen to fail once,
+passes on the placed database of run r02 (73 passed, 0 failed) and of the
+CI rehearsal below; r01's database was not kept. It was seen to fail once,
 on a copy of the r02 floorplan with store bank 1 turned from MX to R0::
 
   FAIL store_bank_1 orientation MX: is R0

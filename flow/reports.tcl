@@ -122,6 +122,6 @@ elapsed units
 
 # picture
 # The cells are too small to draw at this scale, so their density is shown.
-save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Heat Maps/Placement Density} true} $reports/placed.png
 elapsed picture

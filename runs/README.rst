@@ -31,6 +31,21 @@ Runs
      - not run
      - not run
      - 7.28 mm2 core, 48.9%
+   * - r03 (two lanes, global route)
+     - c2b32ef
+     - global route of the repaired placement
+     - 0.001
+     - 0
+     - not recorded
+     - 0 (30.95% of the routing resources used)
+     - not run
+     - 221,121 placed cells
+
+r03 is a second placement of the same RTL and synthesis settings as r02,
+taken on to global routing to judge congestion (``make congestion``)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Total          3006104        930257           30.95%             0 /  0 /  0
 
 WNS and TNS are setup at the slow corner (ss, 100 C, 1.60 V) and 12.594 ns,
 hold at the fast corner, with ideal clocks and placement estimates of the

@@ -55,6 +55,7 @@ module ace_output #(
   logic [READ_LATENCY-1:0]   flight_half;
   logic                      push;
   logic                      pop;
+  logic                      queue_valid;
   logic [2:0]                write_pointer;
   logic [2:0]                read_pointer;
   logic [3:0]                count;
@@ -140,7 +141,7 @@ module ace_output #(
 
   // queue
   assign push = flight_valid[READ_LATENCY-1];
-  assign pop  = m_axis_tvalid & m_axis_tready;
+  assign pop  = queue_valid & (~m_axis_tvalid | m_axis_tready);
 
   ace_clock_gate u_clock_gate (
     .clk         (clk),
@@ -167,11 +168,29 @@ module ace_output #(
     end
   end
 
-  assign head          = queue[read_pointer];
-  assign m_axis_tvalid = count != 4'd0;
-  assign m_axis_tdata  = head.tdata;
-  assign m_axis_tuser  = head.tuser;
-  assign m_axis_tlast  = head.last;
+  assign queue_valid = count != 4'd0;
+
+  // The stream ports come straight from registers, because the port budget
+  // leaves no time for the queue's read mux and the wire to the edge.
+  always_ff @(posedge clk) begin
+    if (rst)
+      m_axis_tvalid <= 1'b0;
+    else if (pop)
+      m_axis_tvalid <= 1'b1;
+    else if (m_axis_tready)
+      m_axis_tvalid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      head <= '0;
+    else if (pop)
+      head <= queue[read_pointer];
+  end
+
+  assign m_axis_tdata = head.tdata;
+  assign m_axis_tuser = head.tuser;
+  assign m_axis_tlast = head.last;
 
   // late check at the deadline
   always_ff @(posedge clk) begin

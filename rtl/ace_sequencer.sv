@@ -56,8 +56,8 @@ module ace_sequencer (
 
   localparam int LATENCY = 45000;
 
-  // The output queue shows its first cell seven cycles after it sees due
-  localparam int OUTPUT_LEAD = 7;
+  // The output shows its first cell eight cycles after it sees due
+  localparam int OUTPUT_LEAD = 8;
 
   localparam logic [15:0] DUE_COUNT      = 16'(LATENCY - OUTPUT_LEAD - 1);
   localparam logic [15:0] DEADLINE_COUNT = 16'(LATENCY - 1);
@@ -85,6 +85,10 @@ module ace_sequencer (
   logic [1:0]   iterations;
   logic [1:0]   iteration;
   logic [15:0]  step_cap;
+  logic [14:0]  clip_level_shadow;
+  logic [12:0]  ext_limit_shadow;
+  logic [15:0]  step_cap_shadow;
+  logic         accept_delayed;
   logic         engine_finished;
   logic         projector_finished;
   logic         divider_start;
@@ -103,16 +107,38 @@ module ace_sequencer (
   always_ff @(posedge clk) begin
     if (rst) begin
       iterations   <= 2'd0;
-      clip_level   <= 15'd0;
-      ext_limit    <= 13'd0;
-      step_cap     <= 16'd0;
       process_half <= 1'b0;
     end else if (symbol_accept) begin
       iterations   <= iterations_setting;
-      clip_level   <= clip_level_setting;
-      ext_limit    <= ext_limit_setting;
-      step_cap     <= step_cap_setting;
       process_half <= symbol_half;
+    end
+  end
+
+  // The levels reach the clipper, projector and divider only after the
+  // settle cycles, so we copy them one cycle late from a shadow of the
+  // previous cycle. That keeps the path from the input handshake short.
+  always_ff @(posedge clk) begin
+    clip_level_shadow <= clip_level_setting;
+    ext_limit_shadow  <= ext_limit_setting;
+    step_cap_shadow   <= step_cap_setting;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      accept_delayed <= 1'b0;
+    else
+      accept_delayed <= symbol_accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clip_level <= 15'd0;
+      ext_limit  <= 13'd0;
+      step_cap   <= 16'd0;
+    end else if (accept_delayed) begin
+      clip_level <= clip_level_shadow;
+      ext_limit  <= ext_limit_shadow;
+      step_cap   <= step_cap_shadow;
     end
   end
 

@@ -26,7 +26,8 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 STAMP := flow/stamp.sh
 COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc $(OUT)/views/done
 
-.PHONY: all views synth floorplan pdn scan global_place detail_place place reports congestion ci \
+.PHONY: all views synth floorplan pdn scan global_place stitch detail_place place cts global_route \
+        detail_route final reports congestion ci \
         ci-bench ci-flow ci-early ci-floorplan signoff-early clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
@@ -85,15 +86,40 @@ $(eval $(call stage,floorplan,$(OUT)/synth/ace.v))
 $(eval $(call stage,pdn,$(OUT)/floorplan.odb))
 $(eval $(call stage,scan,$(OUT)/pdn.odb))
 $(eval $(call stage,global_place,$(OUT)/scan.odb))
-$(eval $(call stage,detail_place,$(OUT)/global_place.odb))
+$(eval $(call stage,stitch,$(OUT)/global_place.odb))
+$(eval $(call stage,detail_place,$(OUT)/stitch.odb))
 $(eval $(call stage,repair,$(OUT)/detail_place.odb))
+$(eval $(call stage,cts,$(OUT)/repair.odb))
+$(eval $(call stage,global_route,$(OUT)/cts.odb))
+$(eval $(call stage,detail_route,$(OUT)/global_route.odb))
+
+# final database, DEF, netlist and GDS, where the sign-off configuration reads them
+FINAL := $(OUT)/final
+
+$(OUT)/stamps/final.sha: $(OUT)/detail_route.odb FORCE
+	@$(STAMP) $@ flow/final.tcl flow/gds.sh $(COMMON) $(OUT)/detail_route.odb
+
+$(FINAL)/ace.gds: $(OUT)/stamps/final.sha
+	mkdir -p $(FINAL) $(OUT)/logs
+	env BUILD=$(OUT) VIEWS=$(VIEWS) PERIOD=$(PERIOD) STAGE_IN=$(OUT)/detail_route.odb STAGE_OUT=$(FINAL)/ace.odb \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/final.tcl \
+	  2>&1 | tee $(OUT)/logs/final.log > /dev/null \
+	  || { tail -30 $(OUT)/logs/final.log; exit 1; }
+	env VIEWS=$(VIEWS) flow/gds.sh $(FINAL) > $(OUT)/logs/gds.log 2>&1 \
+	  || { tail -30 $(OUT)/logs/gds.log; exit 1; }
+
+final: $(FINAL)/ace.gds
 
 floorplan: $(OUT)/floorplan.odb
 pdn: $(OUT)/pdn.odb
 scan: $(OUT)/scan.odb
 global_place: $(OUT)/global_place.odb
+stitch: $(OUT)/stitch.odb
 detail_place: $(OUT)/detail_place.odb
 place: $(OUT)/repair.odb
+cts: $(OUT)/cts.odb
+global_route: $(OUT)/global_route.odb
+detail_route: $(OUT)/detail_route.odb
 
 # reports after placement
 $(OUT)/stamps/reports.sha: $(OUT)/repair.odb FORCE

@@ -218,8 +218,32 @@ foreach inst [$block getInsts] {
 judge "$flops flops all scan flops" [expr {$flops > 0 && ![llength $plain]}] \
   "[llength $plain] plain, such as [lrange $plain 0 4]"
 
-# scan chains, where stitched
+# scan chains
+# The clock port behind a flop, through clock gates and tree buffers
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 set stitched 0
+set domain_chains [dict create]
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} {
     continue
@@ -228,7 +252,8 @@ foreach bterm [$block getBTerms] {
   set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
   set length 0
   set broken ""
-  set tied 0
+  set roots [dict create]
+  set last_flop ""
   if {$driver eq "NULL"} {
     set broken "has no driver"
   }
@@ -243,9 +268,13 @@ foreach bterm [$block getBTerms] {
     set master [$inst getMaster]
     if {[$master findMTerm SCD] ne "NULL"} {
       incr length
+      if {$last_flop eq ""} {
+        set last_flop [$inst getName]
+      }
+      dict set roots [clock_root [[$inst findITerm CLK] getNet]] 1
       set next [[$inst findITerm SCD] getNet]
     } elseif {[string match *__conb_* [$master getName]]} {
-      set tied 1
+      set broken "is tied off, not stitched"
       break
     } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)} [$master getName]]} {
       set next [[$inst findITerm A] getNet]
@@ -265,17 +294,20 @@ foreach bterm [$block getBTerms] {
       set broken "ends at [$next getName], which has no driver"
     }
   }
-  if {$tied && $length == 0} {
-    puts "INFO [$bterm getName] is tied off, not stitched yet"
-    continue
+  if {$broken eq "" && [dict size $roots] != 1} {
+    set broken "mixes clocks [dict keys $roots]"
   }
-  if {$tied} {
-    set broken "starts at a tie cell, not at a scan input"
+  if {$broken eq "" && [regexp {reset_sync/stages\\?\[0\\?\]} $last_flop]} {
+    set broken "ends on the synchronizer stage $last_flop"
   }
-  judge "chain to [$bterm getName], $length flops" [expr {$broken eq "" && $length > 0}] $broken
+  judge "chain to [$bterm getName], $length flops on [dict keys $roots]" [expr {$broken eq "" && $length > 0}] $broken
   incr stitched
+  dict incr domain_chains [lindex [dict keys $roots] 0]
 }
-puts "INFO $stitched chains stitched"
+set core_chains [expr {[dict exists $domain_chains clk] ? [dict get $domain_chains clk] : 0}]
+set register_chains [expr {[dict exists $domain_chains axil_clk] ? [dict get $domain_chains axil_clk] : 0}]
+judge "eight chains, seven on clk and one on axil_clk" \
+  [expr {$stitched == 8 && $core_chains == 7 && $register_chains == 1}] "$domain_chains"
 
 # routing layers
 judge "signal layers $signal_layers" [expr {$signal_layers eq "met1-met4"}] "the flow routes on $signal_layers"

@@ -1,0 +1,127 @@
+# Clock trees, SRAM clock pins and timing repair on the propagated clocks
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# The tree builder would give the SRAMs a macro tree of their own, which
+# clocks them well ahead of their registers. We take their clock pins off
+# the tree and hang each on the leaf of the registers at its own port.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# The register behind a pin, through buffers and inverters
+proc register_behind {iterm direction} {
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return "NULL"
+    }
+    if {$direction eq "up"} {
+      set next [$net getFirstOutput]
+      set candidates [list $next]
+    } else {
+      set candidates {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend candidates $load
+        }
+      }
+    }
+    foreach candidate $candidates {
+      if {$candidate eq "NULL"} {
+        continue
+      }
+      set inst [$candidate getInst]
+      if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+        return $inst
+      }
+    }
+    set inst [[lindex $candidates 0] getInst]
+    if {$direction eq "up"} {
+      set iterm [$inst findITerm A]
+    } else {
+      set iterm [$inst findITerm X]
+      if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm Y]
+      }
+    }
+    if {$iterm eq "NULL"} {
+      return "NULL"
+    }
+  }
+  return "NULL"
+}
+
+# trees
+set_wire_rc -clock -layer met4
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# SRAM clocks on their register leaves: clk0 with the port 0 launch
+# registers (address bit 0), clk1 with the port 1 read capture (dout1 bit 0)
+foreach iterm $sram_clock_pins {
+  set inst [$iterm getInst]
+  if {[$iterm getMTerm] eq [[$inst getMaster] findMTerm clk0]} {
+    set register [register_behind [$inst findITerm {addr0[0]}] up]
+  } else {
+    set register [register_behind [$inst findITerm {dout1[0]}] down]
+  }
+  if {$register eq "NULL"} {
+    utl::error FLW 50 "no register found for [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  set leaf [[$register findITerm CLK] getNet]
+  $iterm connect $leaf
+  puts "[$inst getName]/[[$iterm getMTerm] getName] on [$leaf getName] with [$register getName]"
+}
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# register clock balance
+# The register clock comes from the same root outside the block, so its tree
+# gets delay cells at its root until its mean arrival is that of core_clk.
+read_constraints_after_tree
+estimate_parasitics -placement
+set core_arrival [mean_clock_arrival core_clk slow]
+set axil_arrival [mean_clock_arrival axil_clk slow]
+puts [format "mean arrival before balance: core_clk %.3f ns, axil_clk %.3f ns" $core_arrival $axil_arrival]
+set delay_cell sky130_fd_sc_hd__clkdlybuf4s25_1
+set port_net [get_nets -of_objects [get_ports axil_clk]]
+set count 0
+while {$core_arrival - $axil_arrival > 0.15 && $count < 20} {
+  insert_buffer -buffer_cell $delay_cell -net $port_net \
+    -buffer_name axil_clk_delay_$count -net_name axil_clk_delayed_$count
+  incr count
+  detailed_placement
+  estimate_parasitics -placement
+  set axil_arrival [mean_clock_arrival axil_clk slow]
+  puts [format "delay cell %d: axil_clk %.3f ns" $count $axil_arrival]
+}
+
+# timing repair on the built trees
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+save_stage

@@ -1,0 +1,44 @@
+# Global routing, repair on its parasitics and antenna repair
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage
+read_constraints_after_tree
+set_dont_use $dont_use
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Capacity held back per layer, as in the congestion runs, which routed this
+# block with no overflow
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+pin_access
+global_route -verbose -congestion_report_file $::env(BUILD)/reports/global_route_congestion.rpt
+
+# repair on global route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# The SRAM LEF copies carry antenna gate areas, so the nets into the macros
+# are repaired with the rest.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+write_guides $::env(BUILD)/global_route.guide
+save_stage

@@ -143,6 +143,8 @@ module ace_sequencer (
   end
 
   // deadline counters, one per half
+  // A counter starts one cycle after the last cell, at the age of two, which
+  // keeps the input handshake off its enable.
   always_ff @(posedge clk) begin
     if (rst) begin
       armed    <= 2'b00;
@@ -158,9 +160,9 @@ module ace_sequencer (
           age[h] <= age[h] + 16'd1;
         if (armed[h] && age[h] == DEADLINE_COUNT)
           armed[h] <= 1'b0;
-        if (symbol_accept && symbol_half == h[0]) begin
+        if (accept_delayed && process_half == h[0]) begin
           armed[h] <= 1'b1;
-          age[h]   <= 16'd1;
+          age[h]   <= 16'd2;
         end
       end
     end

@@ -6,6 +6,9 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+# Detailed routing is most of the run, so it gets more threads. Results repeat
+# only at the same counts, which are part of each stage's stamp.
+ROUTE_CORES ?= 8
 CLIP_LANES ?= 2
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
@@ -71,12 +74,12 @@ synth: $(OUT)/synth/ace.v
 # $(call stage,NAME,SCRIPT INPUTS): stamp and database of one stage
 define stage
 $(OUT)/stamps/$(1).sha: $(2) FORCE
-	@$$(STAMP) $$@ flow/$(1).tcl $(COMMON) $(2) $(3) -- PERIOD=$(PERIOD) NUM_CORES=$(NUM_CORES)
+	@$$(STAMP) $$@ flow/$(1).tcl $(COMMON) $(2) $(3) -- PERIOD=$(PERIOD) NUM_CORES=$(or $(4),$(NUM_CORES))
 
 $(OUT)/$(1).odb: $(OUT)/stamps/$(1).sha
 	mkdir -p $(OUT)/logs $(OUT)/reports
 	env BUILD=$(OUT) VIEWS=$(VIEWS) PERIOD=$(PERIOD) STAGE_IN=$(2) STAGE_OUT=$$@ \
-	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/$(1).tcl \
+	  openroad -exit -no_init -no_splash -threads $(or $(4),$(NUM_CORES)) flow/$(1).tcl \
 	  2>&1 | tee $(OUT)/logs/$(1).log > /dev/null \
 	  || { tail -30 $(OUT)/logs/$(1).log; exit 1; }
 	test -f $$@
@@ -91,7 +94,7 @@ $(eval $(call stage,detail_place,$(OUT)/stitch.odb))
 $(eval $(call stage,repair,$(OUT)/detail_place.odb))
 $(eval $(call stage,cts,$(OUT)/repair.odb))
 $(eval $(call stage,global_route,$(OUT)/cts.odb))
-$(eval $(call stage,detail_route,$(OUT)/global_route.odb))
+$(eval $(call stage,detail_route,$(OUT)/global_route.odb,,$(ROUTE_CORES)))
 
 # final database, DEF, netlist and GDS, where the sign-off configuration reads them
 FINAL := $(OUT)/final
@@ -148,7 +151,7 @@ congestion: $(OUT)/repair.odb
 ci: ci-bench ci-early ci-floorplan
 
 ci-bench:
-	signoff run signoff/ace.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-bench
+	signoff run signoff/ace.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
 
 ci-flow: $(OUT)/detail_place.odb
 

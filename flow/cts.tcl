@@ -63,20 +63,47 @@ proc register_behind {iterm direction} {
   return "NULL"
 }
 
+# The clock port would drive a long wire to the tree's root at the centre of
+# its sinks (1 ns and a 1.3 ns slew at the slow corner), so a root buffer
+# stands at the pin.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {[$pin_box yMax] / double($dbu) + 5.0}]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [[[$block findBTerm clk] getNet] getName]] \
+  -location [list $pin_x $pin_y] -buffer_name clk_port_buffer -net_name clk_root
+
+# Each clock gate drives the root of a large tree, so it gets the strongest size.
+set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1"} {
+    $inst swapMaster $strong_gate
+  }
+}
+
 # trees
+# Dummy loads stop the tree builder here (CTS-0118, no physical master for
+# inv_6), so we build without them.
 set_wire_rc -clock -layer met4
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -sink_clustering_size 50 -sink_clustering_max_diameter 150 -branching_point_buffers_distance 500 \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # SRAM clocks on their register leaves: clk0 with the port 0 launch
-# registers (address bit 0), clk1 with the port 1 read capture (dout1 bit 0)
+# registers of the address, clk1 with the port 1 read capture. Synthesis
+# drops the capture of a read bit that nothing uses, so we take the first
+# bit that has one.
 foreach iterm $sram_clock_pins {
   set inst [$iterm getInst]
-  if {[$iterm getMTerm] eq [[$inst getMaster] findMTerm clk0]} {
-    set register [register_behind [$inst findITerm {addr0[0]}] up]
-  } else {
-    set register [register_behind [$inst findITerm {dout1[0]}] down]
+  set register "NULL"
+  for {set bit 0} {$bit < 8 && $register eq "NULL"} {incr bit} {
+    if {[$iterm getMTerm] eq [[$inst getMaster] findMTerm clk0]} {
+      set register [register_behind [$inst findITerm "addr0\[$bit\]"] up]
+    } else {
+      set register [register_behind [$inst findITerm "dout1\[$bit\]"] down]
+    }
   }
   if {$register eq "NULL"} {
     utl::error FLW 50 "no register found for [$inst getName]/[[$iterm getMTerm] getName]"
@@ -97,8 +124,8 @@ estimate_parasitics -placement
 set core_arrival [mean_clock_arrival core_clk slow]
 set axil_arrival [mean_clock_arrival axil_clk slow]
 puts [format "mean arrival before balance: core_clk %.3f ns, axil_clk %.3f ns" $core_arrival $axil_arrival]
-set delay_cell sky130_fd_sc_hd__clkdlybuf4s25_1
-set port_net [get_nets -of_objects [get_ports axil_clk]]
+set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+set port_net [get_nets [[[$block findBTerm axil_clk] getNet] getName]]
 set count 0
 while {$core_arrival - $axil_arrival > 0.15 && $count < 20} {
   insert_buffer -buffer_cell $delay_cell -net $port_net \

@@ -30,7 +30,7 @@ STAMP := flow/stamp.sh
 COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc $(OUT)/views/done
 
 .PHONY: all views synth floorplan pdn scan global_place stitch detail_place place cts global_route \
-        detail_route final reports congestion ci \
+        detail_route final reports congestion signoff ci \
         ci-bench ci-flow ci-early ci-floorplan signoff-early clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
@@ -164,6 +164,22 @@ ci-floorplan: ci-flow
 
 signoff-early: $(OUT)/synth/ace.v
 	signoff run signoff/ace.toml -j $(NUM_CORES) --early $(OUT)/synth/ace.v --out $(SIGNOFF_OUT)/early-synth
+
+# Sign-off of the final block: every check of the sign-off configuration in
+# both modes, then the project's own checks. Each runs even when one before it
+# fails, and the target fails if any did.
+signoff: $(FINAL)/ace.gds
+	status=0; \
+	signoff run signoff/ace.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ace || status=1; \
+	signoff run signoff/ace.toml -j $(NUM_CORES) -D period=12.121 --only parasitics,slack \
+	  --out $(SIGNOFF_OUT)/ace-12.121 || status=1; \
+	NUM_CORES=$(NUM_CORES) VIEWS=$(VIEWS) scripts/clock_tree.sh || status=1; \
+	scripts/scan_shift.sh $(FINAL)/ace.v || status=1; \
+	scripts/xcheck.sh $(OUT)/synth/ace.v || status=1; \
+	scripts/xcheck.sh $(FINAL)/ace.v || status=1; \
+	env BUILD=$(OUT) PLACED=$(FINAL)/ace.odb openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	  scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT)

@@ -474,7 +474,8 @@ Each passes through two flip-flops of its own clock, without asynchronous
 clear, on both edges. Every register of the domain is reset synchronously
 by the synchronizer's output, so no flip-flop changes state between clock
 edges. With ``test_mode`` at 1 the synchronizer is bypassed and the tester
-drives the reset directly.
+drives the reset directly, so it acts at the first rising edge of the
+domain's clock at which the port is sampled low.
 
 .. list-table::
    :header-rows: 1

@@ -97,4 +97,25 @@ reason = "test_mode bypasses the synchronizers and the tester drives each reset 
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow replaces every flop by a scan flop and stitches the chains after synthesis"
+reason = "after synthesis the flow replaces every flop by a scan flop, with SCE on scan_en, and after global placement stitches eight chains from scan_in to scan_out, seven in the clk domain and one in the axil_clk domain; the clock gates take test_mode on their scan enable in the RTL"
+
+# coverage points that no input reaches
+[[coverage.exclude]]
+module = "ace_sequencer"
+text = ["default: state <= IDLE;"]
+reason = "the state register only ever holds the seven named codes, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "ace_tmul_tree"
+text = ["return (width < 1) ? 1 : width;"]
+reason = "elaboration-time width, and no instance has K - j of at least WA (WA is 16 or more, K at most 11)"
+
+[[coverage.exclude]]
+module = "ace_tmul_tree"
+text = ["if (row_offset(j) + row_width(j) - 1 < N) begin"]
+reason = "elaboration-time constant, and at every width built the top column of each row lies inside the N columns"
+
+[[coverage.exclude]]
+module = "ace_update"
+text = ["written[l][14*c +: 14] = bound_q[l][c][13] ? 14'sd8191 : bound_q[l][c];"]
+reason = "a bound of 8,192 comes only from a cell at -8,192, which lies beyond every extension limit and so never moves, and its value never exceeds the bound"

@@ -193,6 +193,7 @@ module ace_tb;
   logic [31:0] count_mem [0:0];
   logic [63:0] cfg_mem [0:MAX_SYMBOLS-1];
   logic [15:0] steps_mem [0:3*MAX_SYMBOLS-1];
+  logic [15:0] steps_scratch [3];
   logic [39:0] in_mem [0:MAX_IN_WORDS-1];
   logic [39:0] out_mem [0:MAX_OUT_WORDS-1];
 
@@ -306,6 +307,441 @@ module ace_tb;
     in_total = base;
     out_total = out_total + good * CELLS;
     $display("case %s: %0d symbols, %0d well-formed", name, count, good);
+  endtask
+
+  // Reference model
+  // The bench makes some symbols of its own and works out their output with this copy of the
+  // algorithm, so that it is not bound to the committed vectors.
+  localparam int POINTS = 1024;
+  localparam int CENTRE = 426;
+
+  int model_cos [4096];
+  int model_sin [4096];
+  longint model_rsqrt [128];
+  bit model_ready = 1'b0;
+
+  function automatic void model_tables();
+    real angle;
+    for (int i = 0; i < 4096; i++) begin
+      angle = 2.0 * 3.14159265358979323846 * real'(i) / 4096.0;
+      model_cos[i] = int'($floor(16384.0 * $cos(angle) + 0.5));
+      model_sin[i] = int'($floor(16384.0 * $sin(angle) + 0.5));
+    end
+    for (int i = 0; i < 128; i++)
+      model_rsqrt[i] = (i < 32) ? 0 : longint'($floor(32768.0 * $sqrt(32.0 / (real'(i) + 0.5)) + 0.5));
+    model_ready = 1'b1;
+  endfunction
+
+  function automatic int twiddle_index(longint i);
+    longint folded;
+    folded = i % 4096;
+    if (folded < 0)
+      folded += 4096;
+    return int'(folded);
+  endfunction
+
+  function automatic longint saturate16(longint value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return value;
+  endfunction
+
+  // Rows below column K are plain rows for every use, so the result is the exact product less
+  // their dropped bits.
+  function automatic longint tmul(longint a, longint b, int shift);
+    int kept;
+    longint dropped;
+    longint mask;
+    longint correction;
+    kept = 0;
+    if (shift >= 5) begin
+      kept = shift;
+      while ((1 << (shift - kept)) < shift - 2)
+        kept--;
+    end
+    mask = (longint'(1) << kept) - 1;
+    dropped = 0;
+    for (int j = 0; j < kept; j++)
+      if (b[j])
+        dropped += (a <<< j) & mask;
+    correction = (kept >= 2) ? longint'(kept - 1) <<< (kept - 2) : 0;
+    if (shift >= 1)
+      correction += longint'(1) <<< (shift - 1);
+    return (a * b - dropped + correction) >>> shift;
+  endfunction
+
+  function automatic void cmul(input longint xr, input longint xi, input int index, input int shift,
+                               output longint yr, output longint yi);
+    longint wr;
+    longint wi;
+    wr = model_cos[twiddle_index(index)];
+    wi = model_sin[twiddle_index(index)];
+    yr = saturate16(tmul(xr, wr, shift) - tmul(xi, wi, shift));
+    yi = saturate16(tmul(xr, wi, shift) + tmul(xi, wr, shift));
+  endfunction
+
+  function automatic int signed_bin(int b);
+    return (b < POINTS / 2) ? b : b - POINTS;
+  endfunction
+
+  function automatic bit bin_used(int b);
+    return b <= CENTRE || b >= 598;
+  endfunction
+
+  // (+j)^power for the inverse butterfly, (-j)^power for the forward one
+  function automatic void rotate_quarter(input longint re, input longint im, input int power,
+                                         output longint out_re, output longint out_im);
+    case (((power % 4) + 4) % 4)
+      0: begin out_re = re; out_im = im; end
+      1: begin out_re = -im; out_im = re; end
+      2: begin out_re = -re; out_im = -im; end
+      default: begin out_re = im; out_im = -re; end
+    endcase
+  endfunction
+
+  typedef longint grid_t [POINTS];
+
+  function automatic void inverse_pass(input grid_t store_re, input grid_t store_im, input int phase,
+                                       output grid_t re, output grid_t im);
+    longint xr [4];
+    longint xi [4];
+    longint ur;
+    longint ui;
+    longint r;
+    longint i;
+    int span;
+    int j;
+    int base;
+    for (int b = 0; b < POINTS; b++)
+      cmul(bin_used(b) ? store_re[b] : 0, bin_used(b) ? store_im[b] : 0, signed_bin(b) * phase, 14, re[b], im[b]);
+    for (int stage = 0; stage < 5; stage++) begin
+      span = 256 >> (2 * stage);
+      for (int n = 0; n < 256; n++) begin
+        j = n % span;
+        base = (n / span) * 4 * span;
+        for (int m = 0; m < 4; m++) begin
+          xr[m] = re[base + j + m * span];
+          xi[m] = im[base + j + m * span];
+        end
+        for (int q = 0; q < 4; q++) begin
+          ur = 0;
+          ui = 0;
+          for (int m = 0; m < 4; m++) begin
+            rotate_quarter(xr[m], xi[m], q * m, r, i);
+            ur += r;
+            ui += i;
+          end
+          if (q == 0) begin
+            re[base + j] = saturate16((ur + 1) >>> 1);
+            im[base + j] = saturate16((ui + 1) >>> 1);
+          end else begin
+            cmul(ur, ui, 4 * q * j * (1 << (2 * stage)), 15, re[base + j + q * span], im[base + j + q * span]);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void forward_pass(inout grid_t re, inout grid_t im);
+    longint xr [4];
+    longint xi [4];
+    longint ur;
+    longint ui;
+    longint r;
+    longint i;
+    int span;
+    int j;
+    int base;
+    for (int stage = 0; stage < 5; stage++) begin
+      span = 1 << (2 * stage);
+      for (int n = 0; n < 256; n++) begin
+        j = n % span;
+        base = (n / span) * 4 * span;
+        xr[0] = re[base + j];
+        xi[0] = im[base + j];
+        for (int m = 1; m < 4; m++)
+          cmul(re[base + j + m * span], im[base + j + m * span], -m * j * (1024 / span), 14, xr[m], xi[m]);
+        for (int q = 0; q < 4; q++) begin
+          ur = 0;
+          ui = 0;
+          for (int m = 0; m < 4; m++) begin
+            rotate_quarter(xr[m], xi[m], -q * m, r, i);
+            ur += r;
+            ui += i;
+          end
+          re[base + j + q * span] = saturate16((ur + 1) >>> 1);
+          im[base + j + q * span] = saturate16((ui + 1) >>> 1);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void clip_pass(inout grid_t re, inout grid_t im, input longint level);
+    longint power;
+    longint normal;
+    longint gain;
+    int length;
+    int shift;
+    int index;
+    for (int a = 0; a < POINTS; a++) begin
+      power = re[a] * re[a] + im[a] * im[a];
+      if (power <= level * level) begin
+        re[a] = 0;
+        im[a] = 0;
+      end else begin
+        length = 0;
+        while ((longint'(1) <<< length) <= power)
+          length++;
+        shift = (length <= 30) ? (30 - length) / 2 : -1;
+        normal = (shift >= 0) ? power <<< (2 * shift) : power >>> 2;
+        index = int'(normal >>> 23);
+        if (index < 32 || index > 127)
+          fail($sformatf("reference model: clipper index %0d outside 32 to 127", index));
+        gain = (level * model_rsqrt[index]) >>> (14 - shift);
+        if (gain > 32767)
+          gain = 32767;
+        re[a] = saturate16(tmul(re[a], gain - 32768, 15));
+        im[a] = saturate16(tmul(im[a], gain - 32768, 15));
+      end
+    end
+  endfunction
+
+  function automatic longint magnitude(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic longint project(longint x, longint c, bit outer, longint limit);
+    longint room;
+    if (!outer || magnitude(x) >= limit || !((x >= 0 && c > 0) || (x < 0 && c < 0)))
+      return 0;
+    room = 4 * (limit - magnitude(x));
+    if (magnitude(c) < room)
+      room = magnitude(c);
+    return c < 0 ? -room : room;
+  endfunction
+
+  function automatic longint update_component(longint x, longint pc, bit outer, longint step, longint limit);
+    longint v;
+    longint bound;
+    v = x + tmul(step, pc, 10);
+    bound = magnitude(x) > limit ? magnitude(x) : limit;
+    if (outer && v > bound)
+      v = bound;
+    if (outer && v < -bound)
+      v = -bound;
+    if (v > 8191)
+      v = 8191;
+    if (v < -8192)
+      v = -8192;
+    return v;
+  endfunction
+
+  function automatic logic [3:0] classify(logic [3:0] tuser, longint i, longint q);
+    longint threshold;
+    if (tuser[1:0] != 2'd0)
+      return 4'd12 + {2'b00, tuser[1:0]};
+    if (tuser[3:2] == 2'd0)
+      return 4'd12;
+    case (tuser[3:2])
+      2'd1: threshold = 2591;
+      2'd2: threshold = 3792;
+      default: threshold = 4398;
+    endcase
+    return {tuser[3:2] - 2'd1, magnitude(q) >= threshold, magnitude(i) >= threshold};
+  endfunction
+
+  function automatic logic [3:0] code_tuser(logic [3:0] code);
+    if (code >= 4'd13)
+      return {2'b00, code[1:0]};
+    if (code == 4'd12)
+      return 4'b0000;
+    return {code[3:2] + 2'd1, 2'b00};
+  endfunction
+
+  // One symbol of in_mem through the algorithm, into out_mem and steps_mem
+  function automatic void model_symbol(int g, int out_base);
+    grid_t store_re;
+    grid_t store_im;
+    grid_t grid_re;
+    grid_t grid_im;
+    grid_t sum_re;
+    grid_t sum_im;
+    grid_t pc_re;
+    grid_t pc_im;
+    logic [3:0] code [POINTS];
+    logic [39:0] word;
+    longint d_re;
+    longint d_im;
+    longint numerator;
+    longint denominator;
+    longint step;
+    longint limit;
+    int b;
+    bit data;
+    if (!model_ready)
+      model_tables();
+    for (b = 0; b < POINTS; b++) begin
+      store_re[b] = 0;
+      store_im[b] = 0;
+      code[b] = 4'd15;
+    end
+    for (int c = 0; c < CELLS; c++) begin
+      word = in_mem[symbol_in_base[g] + c];
+      b = (c - CENTRE + POINTS) % POINTS;
+      store_re[b] = longint'($signed(word[13:0]));
+      store_im[b] = longint'($signed(word[29:16]));
+      code[b] = classify(word[35:32], store_re[b], store_im[b]);
+    end
+    limit = longint'(cfg_mem[g][44:32]);
+
+    for (int iteration = 0; iteration < symbol_iterations(g); iteration++) begin
+      // four phases into the correction sum
+      for (int phase = 0; phase < 4; phase++) begin
+        inverse_pass(store_re, store_im, phase, grid_re, grid_im);
+        clip_pass(grid_re, grid_im, longint'(cfg_mem[g][30:16]));
+        forward_pass(grid_re, grid_im);
+        for (b = 0; b < POINTS; b++) begin
+          cmul(grid_re[b], grid_im[b], -signed_bin(b) * phase, 14, d_re, d_im);
+          sum_re[b] = (phase == 0) ? d_re : saturate16(sum_re[b] + d_re);
+          sum_im[b] = (phase == 0) ? d_im : saturate16(sum_im[b] + d_im);
+        end
+      end
+
+      // projection and step sums
+      numerator = 0;
+      denominator = 0;
+      for (b = 0; b < POINTS; b++) begin
+        pc_re[b] = 0;
+        pc_im[b] = 0;
+        if (code[b] <= 4'd12 && bin_used(b)) begin
+          pc_re[b] = project(store_re[b], sum_re[b], code[b] == 4'd12 || code[b][0], limit);
+          pc_im[b] = project(store_im[b], sum_im[b], code[b] == 4'd12 || code[b][1], limit);
+          numerator += tmul(sum_re[b], sum_re[b], 8) + tmul(sum_im[b], sum_im[b], 8);
+          denominator += tmul(sum_re[b], pc_re[b], 8) + tmul(sum_im[b], pc_im[b], 8);
+        end
+      end
+      step = 0;
+      if (denominator > 0) begin
+        step = (numerator * 256) / denominator;
+        if (step < 0)
+          step = 0;
+        if (step > longint'(cfg_mem[g][63:48]))
+          step = longint'(cfg_mem[g][63:48]);
+      end
+      steps_mem[3 * g + iteration] = 16'(step);
+
+      // update
+      for (b = 0; b < POINTS; b++) begin
+        data = code[b] <= 4'd12 && bin_used(b);
+        if (data) begin
+          store_re[b] = update_component(store_re[b], pc_re[b], code[b] == 4'd12 || code[b][0], step, limit);
+          store_im[b] = update_component(store_im[b], pc_im[b], code[b] == 4'd12 || code[b][1], step, limit);
+        end
+      end
+    end
+
+    for (int c = 0; c < CELLS; c++) begin
+      b = (c - CENTRE + POINTS) % POINTS;
+      word = '0;
+      word[13:0] = 14'(store_re[b]);
+      word[15:14] = {2{word[13]}};
+      word[29:16] = 14'(store_im[b]);
+      word[31:30] = {2{word[29]}};
+      word[35:32] = code_tuser(code[b]);
+      word[36] = c == CELLS - 1;
+      out_mem[out_base + c] = word;
+    end
+  endfunction
+
+  // Symbols made by the bench, as a case of their own
+  function automatic logic [39:0] cell_word(logic [3:0] tuser, int i, int q, bit last);
+    logic [39:0] word;
+    word = '0;
+    word[13:0] = 14'(i);
+    word[15:14] = {2{word[13]}};
+    word[29:16] = 14'(q);
+    word[31:30] = {2{word[29]}};
+    word[35:32] = tuser;
+    word[36] = last;
+    return word;
+  endfunction
+
+  // One component of a square QAM point, an odd multiple of the unit
+  function automatic int constellation_level(int levels, int unit);
+    return (2 * random_range(0, levels - 1) - levels + 1) * unit;
+  endfunction
+
+  function automatic logic [39:0] made_cell(int style, int carrier);
+    logic [3:0] tuser;
+    int i;
+    int q;
+    bit last;
+    last = carrier == CELLS - 1;
+    case (style)
+      // QPSK 21 dB below unit power, a pilot every twelfth carrier
+      0: begin
+        if (carrier % 12 == 3)
+          return cell_word(4'b0001, random_range(0, 1) ? 333 : -333, 0, last);
+        return cell_word(4'b0000, random_range(0, 1) ? 265 : -265, random_range(0, 1) ? 265 : -265, last);
+      end
+      // QAM points of every size at unit power, a few pilot, reserved and other cells
+      1: begin
+        tuser = {2'(random_range(1, 3)), 2'b00};
+        case (random_range(0, 15))
+          0: tuser = 4'b0010;
+          1: tuser = 4'b0011;
+          2: tuser = 4'b0001;
+          default: begin
+          end
+        endcase
+        case (tuser[3:2])
+          2'd1: begin i = constellation_level(4, 1295); q = constellation_level(4, 1295); end
+          2'd2: begin i = constellation_level(8, 632); q = constellation_level(8, 632); end
+          default: begin i = constellation_level(16, 314); q = constellation_level(16, 314); end
+        endcase
+        return cell_word(tuser, i, q, last);
+      end
+      // any type and any value of the 14-bit range
+      default: begin
+        return cell_word(4'(random_word()), random_range(-8192, 8191), random_range(-8192, 8191), last);
+      end
+    endcase
+  endfunction
+
+  task automatic make_case(input string name, input logic [63:0] settings [], input int style [], output int first);
+    int count;
+    int base;
+    count = settings.size();
+    if (case_count == MAX_CASES || symbol_total + count > MAX_SYMBOLS)
+      fail("no room for the bench's own symbols");
+    first = symbol_total;
+    base = in_total;
+    for (int n = 0; n < count; n++) begin
+      int g;
+      g = symbol_total + n;
+      cfg_mem[g] = settings[n];
+      cfg_mem[g][15:4] = 12'(CELLS);
+      cfg_mem[g][3:2] = 2'b00;
+      symbol_case[g] = case_count;
+      symbol_in_base[g] = base;
+      symbol_out_base[g] = out_total + n * CELLS;
+      for (int c = 0; c < CELLS; c++)
+        in_mem[base + c] = made_cell(style[n], c);
+      for (int k = 0; k < 3; k++)
+        steps_mem[3 * g + k] = '0;
+      model_symbol(g, symbol_out_base[g]);
+      base = base + CELLS;
+    end
+    case_name[case_count] = name;
+    case_first[case_count] = first;
+    case_size[case_count] = count;
+    case_count++;
+    symbol_total = symbol_total + count;
+    in_total = base;
+    out_total = out_total + count * CELLS;
+    $display("case %s: %0d symbols made by the bench", name, count);
   endtask
 
   // Accepted symbols
@@ -1821,6 +2257,14 @@ module ace_tb;
       fail($sformatf("%0d symbols came out after the core reset, expected 2", on_time_count));
     if (framing_count != 0)
       fail("the bench model saw a framing error");
+
+    // a core reset with nothing in flight leaves every register as it was
+    repeat (EVENT_WINDOW + 4) core_tick();
+    if (!step_known || step_expected == 0)
+      fail("the last symbol left no step to keep across the core reset");
+    pulse_core_reset(4, 1'b0, REG_CONTROL);
+    repeat (8) core_tick();
+    check_all_registers();
     finish_run();
   endtask
 
@@ -1929,6 +2373,35 @@ module ace_tb;
     repeat (10) core_tick();
     check_all_registers();
 
+    // Both resets again in test mode, which bypasses the synchronizers, so the handshakes fall
+    // at the first edge. A read waits for rready when they come.
+    axil_lock();
+    axil_read_start(REG_CONTROL);
+    do
+      axil_tick();
+    while (!ax_ar_fire);
+    s_axil_arvalid <= 1'b0;
+    axil_tick();
+    if (!s_axil_rvalid || !s_axis_tready)
+      fail("no read data waiting, or s_axis_tready low, before the resets in test mode");
+    test_mode <= 1'b1;
+    rst_n <= 1'b0;
+    axil_rst_n <= 1'b0;
+    core_tick();
+    if (s_axis_tready || m_axis_tvalid)
+      fail("s_axis_tready or m_axis_tvalid high after the first edge of a core reset in test mode");
+    axil_tick();
+    if (s_axil_rvalid || s_axil_arready || s_axil_awready || s_axil_wready || s_axil_bvalid)
+      fail("an AXI4-Lite handshake output high after the first edge of a register reset in test mode");
+    repeat (2) axil_tick();
+    test_mode <= 1'b0;
+    repeat (2) axil_tick();
+    rst_n <= 1'b1;
+    axil_rst_n <= 1'b1;
+    axil_unlock();
+    repeat (10) core_tick();
+    check_all_registers();
+
     // a reset of each kind in each cycle around the counter event
     counted = 0;
     lost = 0;
@@ -2010,11 +2483,51 @@ module ace_tb;
     finish_run();
   endtask
 
+  // Every committed vector that the run has loaded must agree with the model first.
+  task automatic model_against_vectors(input int first, input int count);
+    int scratch;
+    logic [39:0] expected;
+    logic [39:0] made;
+    scratch = out_total;
+    for (int g = first; g < first + count; g++) begin
+      if (symbol_malformed(g))
+        continue;
+      for (int k = 0; k < 3; k++)
+        steps_scratch[k] = steps_mem[3 * g + k];
+      model_symbol(g, scratch);
+      for (int k = 0; k < symbol_iterations(g); k++)
+        if (steps_mem[3 * g + k] != steps_scratch[k])
+          fail($sformatf("reference model gives step %04h in iteration %0d of %s, the vectors %04h",
+                         steps_mem[3 * g + k], k, symbol_label(g), steps_scratch[k]));
+      for (int k = 0; k < 3; k++)
+        steps_mem[3 * g + k] = steps_scratch[k];
+      for (int c = 0; c < CELLS; c++) begin
+        expected = out_mem[symbol_out_base[g] + c];
+        made = out_mem[scratch + c];
+        if (made != expected)
+          fail($sformatf("reference model gives %h for cell %0d of %s, the vectors %h", made, c, symbol_label(g), expected));
+        out_mem[scratch + c] = '1;
+      end
+    end
+  endtask
+
   task automatic test_edge();
     int first;
+    logic [63:0] settings [];
+    int style [];
     load_case("fullscale", first);
     load_case("clip_zero", first);
     load_case("ext_limit", first);
+    model_against_vectors(0, symbol_total);
+
+    // A quiet QPSK symbol and QAM points under clip levels near the rms, and cells of any value.
+    // The small caps keep the moves short of the limit, so every unit of the correction shows.
+    settings = new[3];
+    settings[0] = {16'h0400, 3'b0, 13'd420, 1'b0, 15'd450, 16'd3};
+    settings[1] = {16'h0300, 3'b0, 13'd6000, 1'b0, 15'd5000, 16'd2};
+    settings[2] = {16'h0100, 3'b0, 13'd8191, 1'b0, 15'd9000, 16'd1};
+    style = '{0, 1, 2};
+    make_case("made", settings, style, first);
     set_watchdog(longint'(symbol_total + 2) * 50000);
     start_up();
     offer_case(0, symbol_total);

@@ -126,15 +126,20 @@ set axil_arrival [mean_clock_arrival axil_clk slow]
 puts [format "mean arrival before balance: core_clk %.3f ns, axil_clk %.3f ns" $core_arrival $axil_arrival]
 set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set port_net [get_nets [[[$block findBTerm axil_clk] getNet] getName]]
+# A cell goes in while the gap is over half the last cell's step, so that the
+# balance ends within half a step of core_clk rather than a whole one past it.
 set count 0
-while {$core_arrival - $axil_arrival > 0.15 && $count < 20} {
+set step 0.0
+while {$core_arrival - $axil_arrival > max(0.15, $step / 2.0) && $count < 20} {
   insert_buffer -buffer_cell $delay_cell -net $port_net \
     -buffer_name axil_clk_delay_$count -net_name axil_clk_delayed_$count
   incr count
   detailed_placement
   estimate_parasitics -placement
+  set before $axil_arrival
   set axil_arrival [mean_clock_arrival axil_clk slow]
-  puts [format "delay cell %d: axil_clk %.3f ns" $count $axil_arrival]
+  set step [expr {$axil_arrival - $before}]
+  puts [format "delay cell %d: axil_clk %.3f ns, step %.3f ns" $count $axil_arrival $step]
 }
 
 # timing repair on the built trees

@@ -30,7 +30,7 @@ STAMP := flow/stamp.sh
 COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc $(OUT)/views/done
 
 .PHONY: all views synth floorplan pdn scan global_place stitch detail_place place cts global_route \
-        detail_route final reports congestion signoff ci \
+        detail_route final picture reports congestion signoff ci \
         ci-bench ci-flow ci-early ci-floorplan signoff-early clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
@@ -112,6 +112,12 @@ $(FINAL)/ace.gds: $(OUT)/stamps/final.sha
 	  || { tail -30 $(OUT)/logs/gds.log; exit 1; }
 
 final: $(FINAL)/ace.gds
+
+# picture of the final layout, for the run records
+picture: $(FINAL)/ace.gds
+	env STAGE_IN=$(FINAL)/ace.odb PICTURE=$(OUT)/reports/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/picture.tcl > $(OUT)/logs/picture.log 2>&1 \
+	  || { tail -30 $(OUT)/logs/picture.log; exit 1; }
 
 floorplan: $(OUT)/floorplan.odb
 pdn: $(OUT)/pdn.odb

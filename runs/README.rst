@@ -40,6 +40,15 @@ Runs
      - 0 (30.95% of the routing resources used)
      - not run
      - 221,121 placed cells
+   * - r04 (clock trees, global route)
+     - 64f26c7 flow, RTL of 5bc3709
+     - global route; detailed route cut off
+     - 0.00 after global-route repair, -0.22 after the tree
+     - not recorded
+     - 0.00 after global-route repair, +0.05 after the tree
+     - 0 (32.93% of the routing resources used)
+     - not run
+     - 50% utilization after global-route repair
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::

@@ -67,8 +67,8 @@ for cycles in 4 16; do
       failed=$((failed + 1))
     fi
   done < <(grep "^signal " "$log")
-  if [ "$signals" -ne 15 ]; then
-    echo "  $signals signals reported instead of 15  FAIL"
+  if [ "$signals" -ne 16 ]; then
+    echo "  $signals signals reported instead of 16  FAIL"
     failed=$((failed + 1))
   fi
 

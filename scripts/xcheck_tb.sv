@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 // Four-state reset check of a gate-level ace
 module xcheck_tb;
-  localparam int SIGNALS = 15;
+  localparam int SIGNALS = 16;
   localparam int CHECK_CYCLES = 64;
   localparam int HANDSHAKE_LIMIT = 16;
   localparam logic [7:0] STATUS = 8'h10;
@@ -15,6 +15,7 @@ module xcheck_tb;
 
   wire s_axis_tready;
   wire m_axis_tvalid;
+  wire m_axis_tlast;
   wire s_axil_awready;
   wire s_axil_wready;
   wire s_axil_bvalid;
@@ -43,7 +44,7 @@ module xcheck_tb;
     .s_axis_tready(s_axis_tready),
     .m_axis_tdata(),
     .m_axis_tuser(),
-    .m_axis_tlast(),
+    .m_axis_tlast(m_axis_tlast),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tready(1'b1),
     .s_axil_awaddr(8'd0),
@@ -71,23 +72,24 @@ module xcheck_tb;
     .scan_out(scan_out)
   );
 
-  // checked outputs, the first two in the core domain
+  // checked outputs, the first three in the core domain
   wire [SIGNALS-1:0] observed = {
     scan_out,
     s_axil_rvalid, s_axil_arready, s_axil_bvalid, s_axil_wready, s_axil_awready,
-    m_axis_tvalid, s_axis_tready
+    m_axis_tlast, m_axis_tvalid, s_axis_tready
   };
 
   function automatic string signal_name(int index);
     case (index)
       0: return "s_axis_tready";
       1: return "m_axis_tvalid";
-      2: return "s_axil_awready";
-      3: return "s_axil_wready";
-      4: return "s_axil_bvalid";
-      5: return "s_axil_arready";
-      6: return "s_axil_rvalid";
-      default: return $sformatf("scan_out[%0d]", index - 7);
+      2: return "m_axis_tlast";
+      3: return "s_axil_awready";
+      4: return "s_axil_wready";
+      5: return "s_axil_bvalid";
+      6: return "s_axil_arready";
+      7: return "s_axil_rvalid";
+      default: return $sformatf("scan_out[%0d]", index - 8);
     endcase
   endfunction
 
@@ -102,7 +104,7 @@ module xcheck_tb;
   // Each output is sampled at every falling edge of clk once its own domain is out of reset.
   always @(negedge clk) begin
     for (int index = 0; index < SIGNALS; index++) begin
-      if (index < 2 ? rst_n : axil_rst_n) begin
+      if (index < 3 ? rst_n : axil_rst_n) begin
         checked[index]++;
         if ($isunknown(observed[index])) begin
           if (unknown[index] == 0) begin

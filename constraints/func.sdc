@@ -26,8 +26,12 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
 
 # test controls
-# Tied low in functional use.
-set_case_analysis 0 [get_ports test_mode]
+# Tied low in functional use. The flow leaves it free (TEST_MODE_FREE), since
+# repair does not buffer a net under case analysis, and this one reaches the
+# clock gates and reset synchronizers all over the die.
+if {![info exists ::env(TEST_MODE_FREE)]} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 # Tied low in functional use. The flow leaves it free (SCAN_EN_FREE) so that
 # repair also sees the shift paths, which the shift mode then signs off.
 if {![info exists ::env(SCAN_EN_FREE)]} {
@@ -80,6 +84,10 @@ set_output_delay {*}[at_mean_arrival axil_clk] -min 0 [get_ports {scan_out[7]}]
 if {[info exists ::env(SCAN_EN_FREE)]} {
   set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.40 * $core_period}] [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+}
+if {[info exists ::env(TEST_MODE_FREE)]} {
+  set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.40 * $core_period}] [get_ports test_mode]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports test_mode]
 }
 
 # resets

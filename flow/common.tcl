@@ -23,7 +23,7 @@ proc read_timing_views {} {
   }
 }
 
-# The functional SDC with scan_en free. A name that matches nothing, an
+# The functional SDC with scan_en and test_mode free. A name that matches nothing, an
 # unconstrained endpoint or an unclocked register stops the stage.
 proc read_constraints {{period ""}} {
   global platform_dir flow_dir
@@ -31,6 +31,7 @@ proc read_constraints {{period ""}} {
     set ::env(PERIOD) $period
   }
   set ::env(SCAN_EN_FREE) 1
+  set ::env(TEST_MODE_FREE) 1
   utl::teeStringBegin
   read_sdc $flow_dir/../constraints/func.sdc
   set messages [utl::teeStringEnd]

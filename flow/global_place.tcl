@@ -9,12 +9,7 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 
 # port buffers
-# buffer_ports leaves out inputs under case analysis, so test_mode gets its
-# buffer by hand.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-set test_net [get_nets [[[[ord::get_db_block] findBTerm test_mode] getNet] getName]]
-insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $test_net \
-  -buffer_name test_mode_buffer -net_name test_mode_buffered
 
 # Timing-driven placement spent over half an hour in its first repair_design
 # at this size, so we place for wire length and repair in the next stages.

@@ -133,6 +133,10 @@ proc port_driver_input {name} {
 }
 
 # stitching
+# The last flop of a chain may have no reset, so each scan_out goes through an
+# AND gate with test_mode and stays low in functional use.
+set test_mode_net [port_inner_net test_mode]
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2]
 set removed_ties 0
 for {set c 0} {$c < [llength $chains]} {incr c} {
   set chain [lindex $chains $c]
@@ -150,7 +154,14 @@ for {set c 0} {$c < [llength $chains]} {incr c} {
   }
   set old_net [$buffer_input getNet]
   $buffer_input disconnect
-  $buffer_input connect $previous
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$c]
+  $gate setLocation {*}[[$buffer_input getInst] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  set gated [odb::dbNet_create $block scan_out_gated_$c]
+  [$gate findITerm X] connect $gated
+  $buffer_input connect $gated
 
   # the tie cell that held the port low
   if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {

@@ -273,6 +273,9 @@ foreach bterm [$block getBTerms] {
       }
       dict set roots [clock_root [[$inst findITerm CLK] getNet]] 1
       set next [[$inst findITerm SCD] getNet]
+    } elseif {[string match *__and2_* [$master getName]]
+              && [clock_root [[$inst findITerm B] getNet]] eq "test_mode"} {
+      set next [[$inst findITerm A] getNet]
     } elseif {[string match *__conb_* [$master getName]]} {
       set broken "is tied off, not stitched"
       break

@@ -85,9 +85,10 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
   set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.40 * $core_period}] [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 }
+# test_mode is static in use, so its delay only gives the timer a start point
+# and repair a net to buffer.
 if {[info exists ::env(TEST_MODE_FREE)]} {
-  set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.40 * $core_period}] [get_ports test_mode]
-  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports test_mode]
+  set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports test_mode]
 }
 
 # resets

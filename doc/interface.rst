@@ -176,7 +176,7 @@ Ports
      - out
      - 8
      -
-     - chain outputs, tied low in the RTL and driven once the flow stitches the chains
+     - chain outputs, tied low in the RTL; after stitching each leaves its chain through an AND with ``test_mode``, so it is 0 in functional use
 
 In functional use ``test_mode``, ``scan_en`` and ``scan_in`` are tied low.
 

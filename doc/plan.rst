@@ -558,6 +558,14 @@ floorplan stage sizes the core from the synthesized area at 45%, which gave
 3,769 by 1,882 um (7.10 mm2) in run r01, and keeps the two macro rows and the
 band as below. The outline is fixed at RTL freeze.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5bc3709. From here on an RTL change needs a
+reason from a report, a review finding or a failing test. At freeze the die
+is 3,836.6 by 1,929.4 um (7.40 mm2) and the core 3,816.2 by 1,906.7 um,
+with the core at 50% utilization after global routing in run r05.
+
 The macros stand in two rows with the logic in the band between them,
 following the data flow from west to east:
 

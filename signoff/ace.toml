@@ -97,7 +97,7 @@ reason = "test_mode bypasses the synchronizers and the tester drives each reset 
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "after synthesis the flow replaces every flop by a scan flop, with SCE on scan_en, and after global placement stitches eight chains from scan_in to scan_out, seven in the clk domain and one in the axil_clk domain; the clock gates take test_mode on their scan enable in the RTL"
+reason = "after synthesis the flow replaces every flop by a scan flop, with SCE on scan_en, and after global placement stitches eight chains from scan_in to scan_out, seven in the clk domain and one in the axil_clk domain, each leaving through an AND gate with test_mode so that scan_out is 0 in functional use; the clock gates take test_mode on their scan enable in the RTL"
 
 # coverage points that no input reaches
 [[coverage.exclude]]

@@ -113,6 +113,23 @@ foreach iterm $sram_clock_pins {
   puts "[$inst getName]/[[$iterm getMTerm] getName] on [$leaf getName] with [$register getName]"
 }
 
+# A leaf can lie a few hundred um from the SRAM pin that it now drives, which
+# gave up to 1.2 ns of clock slew at the slow corner, so each SRAM clock pin
+# gets a buffer halfway along. repair_clock_nets at 300 um mended that too,
+# but its 270 buffers over the whole tree added 1.8 ns of insertion delay.
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+foreach iterm $sram_clock_pins {
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
+  set box [$iterm getBBox]
+  set x [expr {($driver_x + ([$box xMin] + [$box xMax]) / 2) / 2.0 / $dbu}]
+  set y [expr {($driver_y + ([$box yMin] + [$box yMax]) / 2) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $pin_name] \
+    -location [list $x $y] -buffer_name sram_clock_buffer_$count -net_name sram_clock_$count
+  incr count
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 

@@ -323,8 +323,11 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+        && [[$decoder getLayer] getName] ni {li1 met1 met2 met3 met4}} {
       lappend high [$net getName]
       break
     }

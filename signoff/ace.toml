@@ -99,6 +99,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "after synthesis the flow replaces every flop by a scan flop, with SCE on scan_en, and after global placement stitches eight chains from scan_in to scan_out, seven in the clk domain and one in the axil_clk domain, each leaving through an AND gate with test_mode so that scan_out is 0 in functional use; the clock gates take test_mode on their scan enable in the RTL"
 
+# inputs and outputs that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+  "s_axil_awprot", "s_axil_arprot", "s_axil_wdata[16]", "s_axil_wdata[17]",
+  "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]",
+  "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
+  "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+  "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+  "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[30]", "s_axis_tdata[31]"
+]
+reason = "registers sit at word addresses, ignore the protection bits and have no writable field above bit 15, so the byte address, the upper write half and its strobes are unread; the sign-extension bits of the input cells are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every write and read response is OKAY"
+
 # coverage points that no input reaches
 [[coverage.exclude]]
 module = "ace_sequencer"

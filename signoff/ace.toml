@@ -87,12 +87,6 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "outside resets, each taken by a two-flop synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axil_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the synchronizers and the tester drives each reset in step with its clock"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -49,6 +49,24 @@ Runs
      - 0 (32.93% of the routing resources used)
      - not run
      - 50% utilization after global-route repair
+   * - r05 (clean checkout)
+     - 33398ad, detailed route with flow/detail_route.tcl of 7f5595e
+     - GDS; sign-off run started, not finished
+     - +0.03 after global-route repair
+     - 0.00
+     - -0.01 after global-route repair
+     - 0 (32.90% of the routing resources used)
+     - 0 router violations, 2 antenna nets
+     - 50% utilization after global-route repair
+   * - r06 (fixes of r05's findings)
+     - 5b1406b to 9bd9e4f
+     - clock trees; global route stopped with overflow
+     - -0.25 after the tree
+     - not recorded
+     - +0.05 after the tree
+     - not cleared after about 50 minutes (met1 to met3 held back 0.6, 0.45, 0.15)
+     - not run
+     - 50% utilization after the tree
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::
@@ -69,11 +87,10 @@ on a copy of the r02 floorplan with store bank 1 turned from MX to R0::
   INFO 0 chains stitched
   72 passed, 1 failed
 
-Every flip-flop is a scan flip-flop after the scan stage, but the chains are
-not stitched yet, so ``scan_out`` is still tied off.
-
-A rehearsal of ``.ci/run`` on a clean clone of commit fb34413, with
-an empty HOME, passed in 706 s: lock, design and bench pass, mutants are
-open (25 of 30), the flow reaches detailed placement, the early sign-off of
-the placed database passes sdc, constrained, exceptions and placement, and
-the floorplan check passes.
+A rehearsal of ``.ci/run`` on a clean clone of commit 7a1a05c, with an
+empty HOME, passed in 1,773 s on a machine shared with a routing run: lock,
+design, bench (16 of 16), coverage (100% of lines and branches) and mutants
+(26 of 30, 19 of 20 in control logic) pass, the flow reaches detailed
+placement with the chains stitched through the scan_out gates, the early
+sign-off of the placed database passes sdc, constrained, exceptions and
+placement, and the floorplan check passes (82 passed, 0 failed).

@@ -9,9 +9,12 @@ in. It is one flat level, `ace`, in SystemVerilog, taken to GDS in sky130
 with the sky130_fd_sc_hd cells and ten of the kit's SRAM macros, at
 79.4 MHz in the base revision and 82.5 MHz in the B stepping.
 
-![Placed layout, run r02: store, grid and accumulator macros in two rows, logic in the band](runs/r02_placed.png)
+![Routed layout, run r05: store, grid and accumulator macros in two rows, logic in the band](runs/r05_routed.png)
 
-The block is not signed off yet: it is placed, and the clock tree, routing, GDS and the whole sign-off run are the next milestone. The open items are in `signoff/pending`.
+The block is not signed off. Run r05 took it from a clean checkout to GDS
+and into the whole sign-off run in both modes, which had not finished when
+it was stopped; every check that had failed is in `signoff/pending` with its
+figure and cause. The RTL is frozen at commit 5bc3709.
 
 ## Targets and results
 
@@ -20,21 +23,58 @@ beside them; runs are recorded in `runs/`.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | +0.009 ns after placement, ideal clocks | r02, c2b32ef |
-| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | -0.275 ns after placement, before any ECO | r02, c2b32ef |
-| hold, ff corner | not negative, 50 ps uncertainty | +0.146 ns after placement | r02, c2b32ef |
-| fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run | `signoff run --only bench`, c2b32ef |
-| throughput | at most 46,820 cycles a symbol | 43,429 | testbench workload, c2b32ef |
-| cell count | about 36,000 (plan), 72,000 in the limits | 136,979 synthesized at two lanes | r02, c2b32ef |
+| core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | +0.03 ns after global-route repair, propagated clocks, estimated wires; the extracted figure had not reported | r05, 33398ad |
+| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | -1.058 ns routed and extracted, slow corner, from m_axis_tready into the output registers, whose clock comes 0.9 ns before the core mean; +0.759 ns after placement with ideal clocks | r05, `signoff run -D period=12.121 --only parasitics,slack`, timing reports |
+| hold, every corner | not negative, 50 ps uncertainty | -0.150 ns routed and extracted (slow corner, functional mode), -1.49 ns in shift mode from rst_n | r05, sign-off run at 12.121 ns |
+| fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run | `signoff run --only bench`, 7a1a05c |
+| throughput | at most 46,820 cycles a symbol | 43,429 | testbench workload, 7a1a05c |
+| cell count | about 36,000 (plan), 72,000 in the limits | 136,815 synthesized at two lanes | r05, 33398ad |
 | clipper lanes | 4 planned, 2 to 4 accepted | 2, the width nearest the cell estimate | r01 |
-| outline | 2:1 at 45% starting utilization | 3,816 x 1,907 um, 45% at floorplan, 48.9% after repair | r02, c2b32ef |
-| testbench | every run passes | 12 runs, 16 of 16 items | `signoff run --only bench`, c2b32ef |
-| mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (open), control passes | `signoff run --only mutants`, c2b32ef |
-| clock insertion and skew | at most 3.3 ns and 0.7 ns | not built yet | |
-| static IR drop | at most 3% per rail | not analysed yet | |
-| sign-off | SIGNOFF PASS in both modes | not run yet | |
+| outline | 2:1 at 45% starting utilization | die 3,836.6 x 1,929.4 um, core 3,816.2 x 1,906.7 um | r05, 33398ad |
+| testbench | every run passes | 12 runs, 16 of 16 items | `signoff run --only bench`, 7a1a05c |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff run --only coverage`, 7a1a05c |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic | `signoff run --only mutants`, 7a1a05c |
+| clock insertion delay | at most 3.3 ns, slow corner | core_clk 9.73 ns, axil_clk 6.52 ns, routed and extracted | `scripts/clock_tree.sh`, r05 final |
+| clock skew | at most 0.7 ns over every sink | core_clk 3.90 ns, axil_clk 0.04 ns; stream port registers 0.9 ns before the core mean | `scripts/clock_tree.sh`, r05 final |
+| scan chains | eight, seven on core_clk and one on axil_clk | 7 x 1,629 flops on clk, 135 on axil_clk; every chain shifts | `scripts/scan_shift.sh`, r05 final netlist |
+| known outputs after reset | no control output unknown | 6 of 8 scan_out bits unknown in r05's final netlist; all 16 outputs known with the gated scan_out of 5b1406b | `scripts/xcheck.sh`, r05 and r06's stitched netlist |
+| utilization | 45% at the floorplan | 47% after placement, 50% routed | r05 |
+| global routing | no overflow | 0 overflow, 32.90% of resources | r05, 33398ad |
+| detailed routing | no violation | 0 router violations; 2 antenna nets left into SRAM pins | r05 |
+| static IR drop | at most 3% per rail | not finished before the run was stopped | r05 |
+| sign-off | SIGNOFF PASS in both modes | not reached: see below | r05 |
+
+The whole `signoff run signoff/ace.toml` of run r05 was started on the
+final database and had not finished when it was stopped. Of the checks that
+had reported, lock, design, size (open), equiv, bench, coverage, gatesim
+(24 of 24), placement and parasitics passed or stood open as listed; structure and crossings
+failed on entries of the sign-off configuration, both since corrected (a
+rerun of structure alone passes); antenna failed on two nets. The run at
+12.121 ns failed slack as `signoff/pending` says. rtl, macros,
+grid, routing, power, ir, drc, lvs, corners, clocks, electrical, sdc,
+constrained and exceptions on the final database had not reported and have
+no figure yet. The own checks on r05's final database: the clock tree check
+fails (core_clk 5.83 to 9.73 ns, skew 3.90 ns), the scan shift passes on all
+eight chains, the four-state check fails on six scan_out bits, and the
+floorplan check passes (82 of 82).
 
 The design is one flat level, so there is no hierarchy to time flat.
+The block's supply pins are the ends of its met5 straps on the west and east
+edges and of its met4 straps on the south and north edges, where the chip's
+grid meets them, so the IR-drop analysis feeds the grid there and not at
+every strap.
+
+## Own checks
+
+`signoff` judges the block. These scripts cover what it does not measure,
+and `make signoff` runs them after it on the final database and netlists.
+
+| script | checks |
+| --- | --- |
+| `scripts/clock_tree.sh` | insertion delay (3.3 ns) and skew (0.7 ns) over every register and SRAM clock pin, per clock and mode, at the slow corner on extracted wires, and the clock arrival at the port registers |
+| `scripts/scan_shift.sh` | traces the eight chains and shifts a pattern through each in Verilator |
+| `scripts/xcheck.sh` | four-state simulation in Icarus: no handshake output or `scan_out` is unknown after reset, and a STATUS read completes |
+| `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of a placed or routed database |
 
 ## Test command
 
@@ -42,21 +82,29 @@ The design is one flat level, so there is no hierarchy to time flat.
 make ci
 ```
 
-`make ci` runs `signoff run signoff/ace.toml --only lock,design,bench`,
-the flow through global placement, `signoff run signoff/ace.toml --early`
-on the placed database, and the floorplan check. CI calls it through
-`.ci/run`, which installs what it needs first.
+`make ci` runs `signoff run signoff/ace.toml --only
+lock,design,bench,coverage,mutants`, the flow through detailed placement
+(scan stitching included), `signoff run signoff/ace.toml --early` on the
+placed database, and the floorplan check. CI calls it through `.ci/run`,
+which installs what it needs first.
+
+`make signoff` rebuilds the block to GDS (`make final`), runs the whole
+`signoff run signoff/ace.toml` in both modes, the slack at the B stepping's
+12.121 ns (`-D period=12.121 --only parasitics,slack`), and the own checks
+above. It takes hours and runs outside CI. `make picture` draws the final
+layout.
 
 ## Tools
 
 | tool | used for |
 | --- | --- |
-| `signoff` | the project's sign-off: testbench, coverage, mutants, timing, layout, DRC and LVS |
-| Verilator | the testbench, through `signoff` |
+| `signoff` | the project's sign-off: testbench, coverage, mutants, gate simulation, equivalence, timing, layout, power, IR drop, DRC and LVS |
+| Verilator | the testbench, through `signoff`, and the scan shift simulation |
+| Icarus Verilog | the four-state reset simulation |
 | Yosys with read_slang, OpenROAD-flow-scripts | synthesis |
-| OpenROAD | floorplan, power grid, placement, timing repair |
-| KLayout | layout pictures |
-| Python 3 with NumPy, pytest | the reference model and the vector generator |
+| OpenROAD | floorplan, power grid, scan stitching, placement, clock trees, routing, timing repair, the clock tree check |
+| KLayout | GDS streaming from the final DEF |
+| Python 3 with NumPy, pytest | the reference model, the vector generator and the chain tracer |
 | sky130A PDK | sky130_fd_sc_hd cells and sky130_sram_macros |
 
 ## Layout of the repository
@@ -70,5 +118,6 @@ on the placed database, and the floorplan check. CI calls it through
 | `tests/cases/` | generated vectors; `tests/models/` the SRAM simulation models |
 | `constraints/` | SDC per mode |
 | `flow/` | synthesis settings and the Tcl stages |
+| `scripts/` | the own checks and the table generator |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run records |

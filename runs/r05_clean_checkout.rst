@@ -125,8 +125,10 @@ checks:
 
    * - Check
      - Result
-   * - lock, design, bench (16 of 16), coverage, equiv (6 of 6), gatesim (24 of 24), placement, parasitics
+   * - lock, design, bench (16 of 16), coverage, mutants, equiv (6 of 6), gatesim (24 of 24), power, placement, parasitics
      - pass
+   * - rtl
+     - fail: 4 of 80 outputs, 1,259 of 11,685 register next states and 40 macro inputs differ; 294 RTL registers have no partner in the netlist
    * - size
      - open: 132,870 cells without buffers and ties, at most 108,000
    * - structure
@@ -135,7 +137,7 @@ checks:
      - fail: the shift-mode reset entry matched nothing, since the shift mode is not searched; removed since
    * - antenna
      - fail: 2 nets into SRAM pins
-   * - rtl, macros, grid, routing, power, ir, drc, lvs, corners, clocks, electrical, sdc, constrained, exceptions
+   * - macros, grid, routing, ir, drc, lvs, corners, clocks, electrical, sdc, constrained, exceptions
      - not reported before the stop
 
 At 12.121 ns (``-D period=12.121 --only parasitics,slack``)::

@@ -47,10 +47,11 @@ beside them; runs are recorded in `runs/`.
 The whole `signoff run signoff/ace.toml` of run r05 was started on the
 final database and had not finished when it was stopped. Of the checks that
 had reported, lock, design, size (open), equiv, bench, coverage, gatesim
-(24 of 24), placement and parasitics passed or stood open as listed; structure and crossings
+(24 of 24), mutants, power, placement and parasitics passed or stood open as
+listed; rtl failed on 294 RTL registers without a partner in the netlist; structure and crossings
 failed on entries of the sign-off configuration, both since corrected (a
 rerun of structure alone passes); antenna failed on two nets. The run at
-12.121 ns failed slack as `signoff/pending` says. rtl, macros,
+12.121 ns failed slack as `signoff/pending` says. macros,
 grid, routing, power, ir, drc, lvs, corners, clocks, electrical, sdc,
 constrained and exceptions on the final database had not reported and have
 no figure yet. The own checks on r05's final database: the clock tree check

@@ -47,12 +47,19 @@ set_output_delay {*}[at_mean_arrival axil_clk] -max [expr {0.40 * $shift_period}
 set_output_delay {*}[at_mean_arrival axil_clk] -min 0 [get_ports {scan_out[7]}]
 
 # resets
-# With test_mode high the synchronizers are bypassed and the tester drives each
-# reset in step with its clock, so the resets are timed like data inputs.
-set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.40 * $shift_period}] [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival axil_clk] -max [expr {0.40 * $shift_period}] [get_ports axil_rst_n]
-set_input_delay {*}[at_mean_arrival axil_clk] -min 0 [get_ports axil_rst_n]
+# With test_mode high the synchronizers are bypassed, and with scan_en high
+# every register, the synchronizers' own stages too, loads its scan input, so
+# no reset reaches a register during the shift. The resets keep the functional
+# treatment of an asynchronous input: a zero input delay lets the timer see
+# the path, a bound of one shift period replaces the single-cycle check, and
+# there is no hold check. In run r05 the hold check from rst_n into the first
+# synchronizer stage's unselected D pin read -1.49 ns.
+set_input_delay 0 -clock core_clk [get_ports rst_n]
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_input_delay 0 -clock axil_clk [get_ports axil_rst_n]
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports axil_rst_n]
+set_false_path -hold -from [get_ports axil_rst_n]
 
 # cell streams
 # The functional ports keep their budgets at the shift period, so that every

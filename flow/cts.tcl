@@ -133,11 +133,85 @@ foreach iterm $sram_clock_pins {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
+# The clock arrivals below count on propagated clocks.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# early leaves
+# The tree builder matches the free branches only coarsely to the gated ones:
+# in run r05 the registers near the root, the output stage among them, were
+# clocked up to 1.7 ns before the mean arrival that the port budgets count
+# from, and m_axis_tready missed setup into them by 1.06 ns. A delay cell goes
+# in ahead of each leaf buffer whose registers' mean arrival lies more than
+# 0.6 ns (about 0.7 of the cell's step) before the clock's mean. Only a buffer
+# or inverter that drives registers alone is delayed, never a branch or a gate.
+proc early_leaves {clock corner threshold} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [dict get $means $corner]
+  set leaves [dict create]
+  dict for {pin corners} $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend leaves [$net getName] [dict get $corners $corner]
+  }
+  set early {}
+  set skipped 0
+  dict for {net_name times} $leaves {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean - $leaf_mean <= $threshold} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet $net_name]
+    set driver [$net getFirstOutput]
+    set input "NULL"
+    if {$driver ne "NULL"} {
+      set input [[$driver getInst] findITerm A]
+    }
+    set registers_only 1
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "CLK"} {
+        set registers_only 0
+      }
+      set master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && ([$master isBlock] || [string match *dlclkp* [$master getName]])} {
+        set registers_only 0
+      }
+    }
+    if {$input eq "NULL" || !$registers_only} {
+      incr skipped
+      continue
+    }
+    lappend early [list [[$driver getInst] getName]/A [expr {($mean - $leaf_mean) * 1e9}]]
+  }
+  return [list $early $skipped]
+}
+set early_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+set delayed 0
+for {set round 0} {$round < 4} {incr round} {
+  lassign [early_leaves core_clk slow 0.6e-9] early skipped
+  puts [format "early leaves, round %d: %d to delay, %d skipped (no buffer driver or not only registers)" \
+    $round [llength $early] $skipped]
+  if {![llength $early]} {
+    break
+  }
+  foreach leaf $early {
+    lassign $leaf pin gap
+    insert_buffer -buffer_cell $early_cell -load_pins [get_pins $pin] \
+      -buffer_name early_leaf_delay_$delayed -net_name early_leaf_$delayed
+    incr delayed
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "early leaves: %d delay cells, core_clk mean %.3f ns" $delayed [mean_clock_arrival core_clk slow]]
+
+# The port delays count from a register at the mean arrival, chosen once the
+# early leaves have moved it.
+read_constraints_after_tree
+estimate_parasitics -placement
+
 # register clock balance
 # The register clock comes from the same root outside the block, so its tree
 # gets delay cells at its root until its mean arrival is that of core_clk.
-read_constraints_after_tree
-estimate_parasitics -placement
 set core_arrival [mean_clock_arrival core_clk slow]
 set axil_arrival [mean_clock_arrival axil_clk slow]
 puts [format "mean arrival before balance: core_clk %.3f ns, axil_clk %.3f ns" $core_arrival $axil_arrival]

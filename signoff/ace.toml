@@ -30,7 +30,7 @@ driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name = "*rst_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0, 0]
 driver = "sky130_fd_sc_hd__buf_4"
 

@@ -63,17 +63,6 @@ proc register_behind {iterm direction} {
   return "NULL"
 }
 
-# The clock port would drive a long wire to the tree's root at the centre of
-# its sinks (1 ns and a 1.3 ns slew at the slow corner), so a root buffer
-# stands at the pin.
-set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set pin_box [$clock_pin getBBox]
-set dbu [$block getDbUnitsPerMicron]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set pin_y [expr {[$pin_box yMax] / double($dbu) + 5.0}]
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [[[$block findBTerm clk] getNet] getName]] \
-  -location [list $pin_x $pin_y] -buffer_name clk_port_buffer -net_name clk_root
-
 # Each clock gate drives the root of a large tree, so it gets the strongest size.
 set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 foreach inst [$block getInsts] {
@@ -86,10 +75,82 @@ foreach inst [$block getInsts] {
 # Dummy loads stop the tree builder here (CTS-0118, no physical master for
 # inv_6), so we build without them.
 set_wire_rc -clock -layer met4
+# A leaf buffer meets the 150 ps clock slew at typical up to about 130 fF,
+# and clusters of 50 within 150 um reached 170 fF, so clusters are kept to 20
+# registers within 80 um.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -sink_clustering_size 50 -sink_clustering_max_diameter 150 -branching_point_buffers_distance 500 \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 80 -branching_point_buffers_distance 500 \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# The clock port would drive a long wire to the tree's root at the centre of
+# its sinks (1 ns and a 1.3 ns slew at the slow corner), so a root buffer
+# stands at the pin. It goes in after the tree, since the tree builder skips
+# a clock net that already has a buffer (CTS-0105) and left the 1,641
+# ungated registers on one repaired wire.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {[$pin_box yMax] / double($dbu) + 5.0}]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [[[$block findBTerm clk] getNet] getName]] \
+  -location [list $pin_x $pin_y] -buffer_name clk_port_buffer -net_name clk_root
+
+# Registers on tree branches
+# The tree builder leaves a register that no cluster took on the branch net
+# itself, whose long wire gave it up to 0.6 ns of clock slew at typical, so
+# each such register gets a small buffer of its own.
+set register_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_pins [sta::sta_to_db_pin $pin] $pin
+}
+set count 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match *buf* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[dict exists $register_pins $iterm] && ![$master isBlock] && ![string match *dlclkp* [$master getName]]} {
+      lappend registers $iterm
+    } elseif {[string match *buf* [$master getName]]} {
+      incr branches
+    }
+  }
+  if {!$branches} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [dict get $register_pins $iterm] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name branch_register_buffer_$count -net_name branch_register_$count
+    incr count
+  }
+}
+puts "registers on branches: $count buffered"
+
+# Clock gates
+# The tree builder drives the clock gates like macros, three at a time from
+# one branch up to 900 um long, so each gate gets a buffer beside it too.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins [$inst getName]/CLK] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_gate_buffer_$gates -net_name clock_gate_clock_$gates
+  incr gates
+}
+puts "clock gates: $gates buffered"
 
 # SRAM clocks on their register leaves: clk0 with the port 0 launch
 # registers of the address, clk1 with the port 1 read capture. Synthesis

@@ -67,6 +67,24 @@ Runs
      - not cleared after about 50 minutes (met1 to met3 held back 0.6, 0.45, 0.15)
      - not run
      - 50% utilization after the tree
+   * - r07 (r06's fixes routed)
+     - 513d285 from the clock tree on, synthesis and placement of r05
+     - GDS; whole sign-off run
+     - -0.799 routed and extracted; -0.07 after global-route repair
+     - -18.53 routed and extracted (54 endpoints)
+     - -0.083 routed and extracted, fast corner; -0.03 after global-route repair
+     - 0 (32.83% of the routing resources used)
+     - 0 router violations, 3 antenna nets by the flow's check
+     - 50% utilization
+   * - r08 (clock tree reworked)
+     - a4fbd77, on r07's repair database
+     - global route
+     - +0.22 after the tree, +0.12 after global-route repair
+     - not recorded
+     - +0.05 after the tree, -0.03 after global-route repair
+     - 0 (32.94% of the routing resources used)
+     - not run
+     - 50% utilization after global-route repair
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::
@@ -94,3 +112,10 @@ design, bench (16 of 16), coverage (100% of lines and branches) and mutants
 placement with the chains stitched through the scan_out gates, the early
 sign-off of the placed database passes sdc, constrained, exceptions and
 placement, and the floorplan check passes (82 passed, 0 failed).
+
+Rehearsals of ``.ci/run`` on clean clones with an empty HOME passed on
+commit 513d285 in 1,968 s and on commit 578c120 in 1,861 s, beside the
+routing of r07: the same checks as above, all passing, with the floorplan
+check at 82 passed, 0 failed on each. 578c120 is the first with the
+synthesis that maps arrays and ROMs ahead of synth, so its flow through
+detailed placement ran on that netlist.

@@ -9,12 +9,14 @@ in. It is one flat level, `ace`, in SystemVerilog, taken to GDS in sky130
 with the sky130_fd_sc_hd cells and ten of the kit's SRAM macros, at
 79.4 MHz in the base revision and 82.5 MHz in the B stepping.
 
-![Routed layout, run r05: store, grid and accumulator macros in two rows, logic in the band](runs/r05_routed.png)
+![Routed layout, run r07: store, grid and accumulator macros in two rows, logic in the band](runs/r07_routed.png)
 
-The block is not signed off. Run r05 took it from a clean checkout to GDS
-and into the whole sign-off run in both modes, which had not finished when
-it was stopped; every check that had failed is in `signoff/pending` with its
-figure and cause. The RTL is frozen at commit 5bc3709.
+The block is not signed off. Run r07 took it to GDS and through the whole
+sign-off run in both modes; every check that failed is in `signoff/pending`
+with its figure and cause. The RTL is frozen at commit 5bc3709. Two flow
+changes made since (a reworked clock tree, a4fbd77, and memory mapping
+ahead of synthesis, 578c120) have been judged at global routing and on the
+synthesized netlist respectively, and have not yet been routed.
 
 ## Targets and results
 
@@ -23,41 +25,41 @@ beside them; runs are recorded in `runs/`.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | +0.03 ns after global-route repair, propagated clocks, estimated wires; the extracted figure had not reported | r05, 33398ad |
-| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | -1.058 ns routed and extracted, slow corner, from m_axis_tready into the output registers, whose clock comes 0.9 ns before the core mean; +0.759 ns after placement with ideal clocks | r05, `signoff run -D period=12.121 --only parasitics,slack`, timing reports |
-| hold, every corner | not negative, 50 ps uncertainty | -0.150 ns routed and extracted (slow corner, functional mode), -1.49 ns in shift mode from rst_n | r05, sign-off run at 12.121 ns |
+| core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | -0.799 ns routed and extracted, 54 endpoints, from 2.7 ns of clock skew between engine and store registers; -0.07 ns after global-route repair with estimated wires; +0.12 ns at global route with the reworked tree of a4fbd77 (r08, not routed) | r07, 513d285, whole sign-off run |
+| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | -1.272 ns routed and extracted, slow corner, 110 endpoints, the same paths as above; no ECO run yet | r07, `signoff run -D period=12.121 --only parasitics,slack` |
+| hold, every corner | not negative, 50 ps uncertainty | -0.011 ns at the slow corner (1 endpoint), -0.083 ns at the fast corner (9 scan inputs), the same in both modes | r07, whole sign-off run |
 | fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run | `signoff run --only bench`, 7a1a05c |
 | throughput | at most 46,820 cycles a symbol | 43,429 | testbench workload, 7a1a05c |
-| cell count | about 36,000 (plan), 72,000 in the limits | 136,815 synthesized at two lanes | r05, 33398ad |
+| cell count | about 36,000 (plan), 72,000 in the limits | 136,815 synthesized at two lanes (132,870 without buffers and ties) | r05 and r07, synthesis of 33398ad |
 | clipper lanes | 4 planned, 2 to 4 accepted | 2, the width nearest the cell estimate | r01 |
 | outline | 2:1 at 45% starting utilization | die 3,836.6 x 1,929.4 um, core 3,816.2 x 1,906.7 um | r05, 33398ad |
 | testbench | every run passes | 12 runs, 16 of 16 items | `signoff run --only bench`, 7a1a05c |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff run --only coverage`, 7a1a05c |
 | mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic | `signoff run --only mutants`, 7a1a05c |
-| clock insertion delay | at most 3.3 ns, slow corner | core_clk 9.73 ns, axil_clk 6.52 ns, routed and extracted | `scripts/clock_tree.sh`, r05 final |
-| clock skew | at most 0.7 ns over every sink | core_clk 3.90 ns, axil_clk 0.04 ns; stream port registers 0.9 ns before the core mean | `scripts/clock_tree.sh`, r05 final |
-| scan chains | eight, seven on core_clk and one on axil_clk | 7 x 1,629 flops on clk, 135 on axil_clk; every chain shifts | `scripts/scan_shift.sh`, r05 final netlist |
-| known outputs after reset | no control output unknown | 6 of 8 scan_out bits unknown in r05's final netlist; all 16 outputs known with the gated scan_out of 5b1406b | `scripts/xcheck.sh`, r05 and r06's stitched netlist |
-| utilization | 45% at the floorplan | 47% after placement, 50% routed | r05 |
-| global routing | no overflow | 0 overflow, 32.90% of resources | r05, 33398ad |
-| detailed routing | no violation | 0 router violations; 2 antenna nets left into SRAM pins | r05 |
-| static IR drop | at most 3% per rail | not finished before the run was stopped | r05 |
-| sign-off | SIGNOFF PASS in both modes | not reached: see below | r05 |
+| clock insertion delay | at most 3.3 ns, slow corner | core_clk 10.92 ns, axil_clk 8.30 ns, routed and extracted; 5.48 ns on placement estimates with the tree of a4fbd77 | `scripts/clock_tree.sh`, r07 final; r08 tree stage |
+| clock skew | at most 0.7 ns over every sink | core_clk 5.45 ns, axil_clk 0.06 ns; stream port registers 1.1 to 1.4 ns before the core mean; 1.15 ns on placement estimates with the tree of a4fbd77 | `scripts/clock_tree.sh`, r07 final; r08 tree stage |
+| scan chains | eight, seven on core_clk and one on axil_clk | 7 x 1,629 flops on clk, 135 on axil_clk; every chain shifts | `scripts/scan_shift.sh`, r07 final netlist |
+| known outputs after reset | no control output unknown | all 16 outputs known after both reset lengths, 34 of 34 items, in the synthesized and the final netlist | `scripts/xcheck.sh`, r07 |
+| utilization | 45% at the floorplan | 47% after placement, 50% routed | r07 |
+| global routing | no overflow | 0 overflow, 32.83% of resources | r07, 513d285 |
+| detailed routing | no violation | 0 router violations; 3 nets left over the antenna ratio by the flow's check after three repair rounds | r07 |
+| static IR drop | at most 3% per rail | VDD 0.55% (9.99 mV), VSS 0.54% (9.68 mV), typical corner, fed at the 280 met5 supply pin shapes on the west and east edges | r07, whole sign-off run |
+| sign-off | SIGNOFF PASS in both modes | not reached: 21 checks pass, 5 stand open, clocks fails, drc not yet reported; see below | r07 |
 
-The whole `signoff run signoff/ace.toml` of run r05 was started on the
-final database and had not finished when it was stopped. Of the checks that
-had reported, lock, design, size (open), equiv, bench, coverage, gatesim
-(24 of 24), mutants, power, placement and parasitics passed or stood open as
-listed; rtl failed on 294 RTL registers without a partner in the netlist; structure and crossings
-failed on entries of the sign-off configuration, both since corrected (a
-rerun of structure alone passes); antenna failed on two nets. The run at
-12.121 ns failed slack as `signoff/pending` says. macros,
-grid, routing, power, ir, drc, lvs, corners, clocks, electrical, sdc,
-constrained and exceptions on the final database had not reported and have
-no figure yet. The own checks on r05's final database: the clock tree check
-fails (core_clk 5.83 to 9.73 ns, skew 3.90 ns), the scan shift passes on all
-eight chains, the four-state check fails on six scan_out bits, and the
-floorplan check passes (82 of 82).
+The whole `signoff run signoff/ace.toml` ran on run r07's final database in
+both modes and at every corner (`runs/r07_whole_signoff.rst`). lock,
+design, structure, equiv, bench, coverage, gatesim (24 of 24), grid,
+mutants, placement, crossings, parasitics, corners, power, lvs, macros,
+exceptions, constrained, sdc and ir passed; size, rtl, slack, electrical and
+antenna stand open on the pending list; clocks failed (8,282 clock pins over
+150 ps at typical, port registers up to 2.61 ns from the core mean) and is
+now listed too. routing passed (6 of 6). The kit's DRC deck had run for over an hour when these figures were committed, and drc, levels, goals, faults and record had not reported: they have no figure from r07 yet. The run at 12.121 ns
+failed slack by 1.272 ns. The own checks on r07's final database: the clock
+tree check fails (core_clk 5.47 to 10.92 ns, skew 5.45 ns), the scan shift
+passes on all eight chains, the four-state check passes (34 of 34) on the
+synthesized and final netlists, and the floorplan check passes (82 of 82).
+Most of the timing, clock and slew misses come from the clock tree, which
+commit a4fbd77 rebuilds (run r08, judged at global routing).
 
 The design is one flat level, so there is no hierarchy to time flat.
 The block's supply pins are the ends of its met5 straps on the west and east

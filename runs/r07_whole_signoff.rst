@@ -75,7 +75,7 @@ constraints are those of 513d285.
    * - Check
      - Result
      - Figure or cause
-   * - lock, design, structure, equiv, bench, coverage, gatesim, grid, mutants, placement, crossings, parasitics, corners, power, lvs, macros, exceptions, constrained, sdc, ir, routing
+   * - lock, design, structure, equiv, bench, coverage, gatesim, grid, mutants, placement, crossings, parasitics, corners, power, lvs, macros, exceptions, constrained, sdc, ir, routing, drc, goals
      - pass
      - gatesim 24 of 24; equiv 6 of 6; lvs 11 of 11; routing 6 of 6; IR drop 0.55% on VDD and 0.54% on VSS
    * - frozen, rebuilt
@@ -103,9 +103,11 @@ constraints are those of 513d285.
      - open
      - setup -1.272 ns on 110 endpoints, the same paths
 
-drc had run the kit's deck for over an hour on the 235 MB GDS when this
-record was committed; drc, levels, goals, faults and record had not
-reported, so the run has no verdict line yet.
+drc passed (3 of 3, 5,725 s into the run) and goals passed (3 of 3);
+levels and faults had nothing to judge, and record wrote 15 figures to
+runs/signoff.csv. The verdict::
+
+  SIGNOFF FAIL ace (not signed off): 23 passed; failed: clocks; open: size, rtl, antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 clocks failed rather than stood open because it was not on the pending list
 when the run began; it is now. The shift-mode hold from rst_n that r05

@@ -1,0 +1,16 @@
+name,figure,value
+ace,bench_latency_cycles,45000
+ace,bench_symbol_cycles,43429
+ace,cell_area_um2,1.10302e+06
+ace,core_area_um2,7.27635e+06
+ace,die_area_um2,7.40253e+06
+ace,excepted_endpoints,1480
+ace,exceptions,12
+ace,hold_slack_ns,-0.082701
+ace,max_delays_ns,87.782
+ace,period_ns,12.594
+ace,power_mw,152.736
+ace,setup_slack_ns,-0.799252
+ace,synth_cells,136815
+ace,timed_endpoints,50350
+ace,wire_length_um,6.98807e+06

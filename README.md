@@ -44,7 +44,7 @@ beside them; runs are recorded in `runs/`.
 | global routing | no overflow | 0 overflow, 32.83% of resources | r07, 513d285 |
 | detailed routing | no violation | 0 router violations; 3 nets left over the antenna ratio by the flow's check after three repair rounds | r07 |
 | static IR drop | at most 3% per rail | VDD 0.55% (9.99 mV), VSS 0.54% (9.68 mV), typical corner, fed at the 280 met5 supply pin shapes on the west and east edges | r07, whole sign-off run |
-| sign-off | SIGNOFF PASS in both modes | not reached: 21 checks pass, 5 stand open, clocks fails, drc not yet reported; see below | r07 |
+| sign-off | SIGNOFF PASS in both modes | not reached: SIGNOFF FAIL on clocks; 23 checks pass, 5 stand open; see below | r07 |
 
 The whole `signoff run signoff/ace.toml` ran on run r07's final database in
 both modes and at every corner (`runs/r07_whole_signoff.rst`). lock,
@@ -53,7 +53,7 @@ mutants, placement, crossings, parasitics, corners, power, lvs, macros,
 exceptions, constrained, sdc and ir passed; size, rtl, slack, electrical and
 antenna stand open on the pending list; clocks failed (8,282 clock pins over
 150 ps at typical, port registers up to 2.61 ns from the core mean) and is
-now listed too. routing passed (6 of 6). The kit's DRC deck had run for over an hour when these figures were committed, and drc, levels, goals, faults and record had not reported: they have no figure from r07 yet. The run at 12.121 ns
+now listed too. routing (6 of 6), drc (3 of 3, 95 minutes) and goals passed; levels, faults and record were not applicable (record wrote 15 figures to `runs/signoff.csv`). The verdict was SIGNOFF FAIL, on clocks alone. The run at 12.121 ns
 failed slack by 1.272 ns. The own checks on r07's final database: the clock
 tree check fails (core_clk 5.47 to 10.92 ns, skew 5.45 ns), the scan shift
 passes on all eight chains, the four-state check passes (34 of 34) on the

@@ -11,25 +11,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The core holds the synthesized cells and the macros at the set utilization,
-# with a height of half its width.
+# The outline is the frozen one of the settings. A synthesis that would fill
+# it far from the planned utilization stops the stage.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_width [expr {sqrt($cell_area / $utilization / $aspect_ratio)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
-set core_x0 $die_margin
-set core_y0 $die_margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-puts [format "synthesized area %.0f um2, core %.2f x %.2f um" $cell_area $core_width $core_height]
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set planned [expr {$cell_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+puts [format "synthesized area %.0f um2, %.2f%% of the frozen core" $cell_area [expr {100.0 * $planned}]]
+if {abs($planned - $utilization) > $utilization_band} {
+  utl::error FLW 15 [format "synthesized area fills %.1f%% of the frozen core, outside %.0f%% +- %.0f points" \
+    [expr {100.0 * $planned}] [expr {100.0 * $utilization}] [expr {100.0 * $utilization_band}]]
+}
 
-initialize_floorplan -site unithd \
-  -die_area [list 0 0 [expr {$core_x1 + $die_margin}] [expr {$core_y1 + $die_margin}]] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+initialize_floorplan -site unithd -die_area $die_area -core_area $core_area
 # The tool snaps the core to the rows and sites, so we read it back.
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]

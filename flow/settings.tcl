@@ -9,9 +9,16 @@ set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
 # floorplan
+# The outline of RTL freeze, in um (derived in the plan, section Floorplan):
+# the synthesized area of run r05 at 45% in a 2:1 core, a 10 um margin. The
+# tool snaps the core to 10.12, 10.88, 3,826.28 and 1,917.60.
+set die_area {0 0 3836.62 1929.44}
+set core_area {10.0 10.0 3826.62 1919.44}
+# The floorplan stage stops if the synthesized cells and macros would fill
+# the core outside this band around the planned 45%.
 set utilization 0.45
+set utilization_band 0.03
 set aspect_ratio 0.5
-set die_margin 10.0
 set site_width 0.46
 set row_height 2.72
 set edge_channel 80.0

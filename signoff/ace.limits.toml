@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 72000
+# planned size: the first synthesis at two clipper lanes (136,979 cells)
+cells = 137000
 
 [limits]
 ir_drop_pct = 3
@@ -75,3 +76,9 @@ max = 45000
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 46820
+
+# outline at RTL freeze: a 2:1 core at 45% starting utilization, die 3,836.6 x 1,929.4 um
+[[goal]]
+figure = "die_area_um2"
+min = 7.36e6
+max = 7.44e6

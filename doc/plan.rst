@@ -554,9 +554,18 @@ came to 93,120 cells (run r01), most of them in the engine (49,695) and the
 projector (30,092), whose sixteen truncated products per cycle and seven
 twiddle table ports were not in the estimate. Two lanes save about 6,000
 cells, so ``CLIP_LANES`` is 2, the width nearest the planned count. The
-floorplan stage sizes the core from the synthesized area at 45%, which gave
-3,769 by 1,882 um (7.10 mm2) in run r01, and keeps the two macro rows and the
-band as below. The outline is fixed at RTL freeze.
+first synthesis at two lanes gave 136,979 cells, and the planned size is now
+137,000 cells. Run r09's synthesis, with the arrays and ROMs mapped word by
+word, gave 136,862.
+
+The core holds the synthesized cells and macros at 45% in a 2:1 outline
+with a 10 um margin. Run r05's synthesis came to 3,277,348 um2, which gives a
+core width of sqrt(3,277,348 / 0.45 / 0.5) = 3,816.6 um on the 0.46 um site
+grid and a height of 1,909.4 um on the 2.72 um rows. These are fixed in the
+flow settings as a die of 3,836.62 by 1,929.44 um, and the tool snaps the
+core to (10.12, 10.88) and (3,826.28, 1,917.60). The floorplan stage stops
+if a synthesis would fill the frozen core outside 42 to 48%. Run r09's
+synthesis fills 44.95%.
 
 RTL freeze
 ----------
@@ -602,14 +611,11 @@ reset pins are on the south edge, with the clocks and resets at its centre.
 Clocking and power
 ------------------
 
-The clock enters at the centre of the south edge and runs through a trunk
-on met3 and met4 to taps in the central band. Each macro's ``clk1`` hangs on
-the leaf of its ``dout1`` capture registers and its ``clk0`` on the leaf of
-its port-0 registers, and both count in the skew budget. Insertion delay at
-the slow corner must stay within 3.3 ns and skew within 0.7 ns over every
-sink, and we build to 3.0 and 0.5 ns. The ``axil_clk`` tree is balanced to
-the mean arrival of ``core_clk``, since the two clocks share a root and
-every path between them is timed.
+Insertion delay at the slow corner must stay within 3.3 ns and skew within
+0.7 ns over every sink, the twenty SRAM clock pins included. The
+``axil_clk`` tree is balanced to the mean arrival of ``core_clk``, since the
+two clocks share a root and every path between them is timed. The
+``core_clk`` tree is designed by hand, as the next section derives.
 
 Signals route on met1 to met4. The power grid uses met1 rails, met4
 vertical straps and met5 horizontal straps, with met5 over the macros joined
@@ -622,3 +628,206 @@ Every flip-flop is a scan flip-flop, in eight chains: seven in the
 crossing between the two trees. The clock gates (``sky130_fd_sc_hd__sdlclkp``)
 take ``test_mode`` on their scan enable, so every gated register shifts in
 test mode.
+
+Clock tree
+----------
+
+The stock tree builder missed both clock targets twice. In run r07 it read
+5.47 to 10.92 ns routed, and with the settings of run r08 4.33 to 5.48 ns
+on placement estimates. Read level by level on r08's global route (slow
+Liberty, 5% late derate, wires estimated from the guides), its delay is a
+count of stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Free register
+     - Gated, engine
+     - Gated, output unit
+     - SRAM ``clk0``
+   * - port and its wire
+     - 0.05
+     - 0.05
+     - 0.05
+     - 0.05
+   * - port buffer, 1.9 mm (343 fF) to the band
+     - 0.65
+     - 0.66
+     - 0.66
+     - 0.65
+   * - trunk ahead of the gate
+     - 
+     - 1.10
+     - 0.59
+     - 
+   * - balancing buffers of the tree builder
+     - 
+     - 
+     - 2.26
+     - 
+   * - the gate's buffer and the gate
+     - 
+     - 0.68
+     - 0.62
+     - 
+   * - split buffer of the free tree
+     - 0.45
+     - 
+     - 
+     - 0.45
+   * - tree levels
+     - 3.06 (7)
+     - 2.21 (5)
+     - 0.63 (2)
+     - 3.33 (7)
+   * - leaf buffer (and the SRAM pin's own buffer)
+     - 0.47
+     - 0.39
+     - 0.37
+     - 0.82
+   * - arrival
+     - 4.67
+     - 5.09
+     - 5.18
+     - 5.30
+   * - stages
+     - 11
+     - 12
+     - 16
+     - 12
+
+Nearly every stage is a ``clkbuf_16`` at about 0.42 ns, and the wires add
+only 0.2 ns a path. A gated register behind the three large gates sees one
+stage more than a free register and arrives 0.41 ns later on average; the
+three small gates sit behind six to nine balancing buffers. Free registers
+arrived at 4.36 to 5.18 ns, gated ones at 4.82 to 5.56 ns and the SRAM pins
+at 4.76 to 5.47 ns. Eleven ``clkbuf_16`` stages alone take 4.6 ns, so no
+setting of the tree builder that keeps that depth can meet 3.3 ns.
+
+The ``core_clk`` tree is therefore built by script in the clock tree stage,
+with the same number of stages from the ``clk`` pin to every sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Count
+     - Place
+     - Drives
+   * - root
+     - ``clkinv_16``
+     - 1
+     - at the ``clk`` pin, south centre
+     - the trunk to the band centre, about 1,000 um
+   * - trunk
+     - ``clkinv_16``
+     - 1
+     - band centre
+     - two first-level cells, 954 um each way
+   * - H-tree 1
+     - ``clkinv_16``
+     - 2
+     - a quarter of the core width in
+     - two second-level cells, 477 um each way
+   * - H-tree 2
+     - ``clkinv_16``
+     - 4
+     - between column pairs
+     - four taps, 238 um across and 222 um up or down
+   * - tap
+     - ``clkinv_2`` to ``clkinv_16``
+     - 16
+     - centre of each half of the eight 477 um columns of the band
+     - nine sub-taps
+   * - sub-tap
+     - ``clkinv_16``
+     - 144
+     - centre of its leaves
+     - the leaves of its share of the tap's region
+   * - leaf
+     - ``clkbuf_4``, a clone of the clock gate (``sdlclkp_4``), or
+       ``clkbuf_8`` for an SRAM pin
+     - about 1,190
+     - centre of its sinks
+     - at most 20 registers of one kind in an 80 um bin, or one SRAM pin
+
+Six inverting stages bring the true clock to the leaves. Inverters are used
+because a ``clkinv_16`` is about 40% faster than a ``clkbuf_16`` at the same
+load and input slew (0.30 against 0.53 ns at 0.2 pF and 0.3 ns in).
+
+Every clock gate is cloned once for each leaf of its registers, with the
+same ``GATE`` and ``SCE`` nets, so that a gate stands where a free register
+has its leaf buffer. A gated register and a free register then see the
+same seven cells. About 830 clones replace the six gates. Sinks beyond the
+macros (the port-0 registers in the outer channels, the ``clk0`` pins) get
+sub-taps of their own, so that no sub-tap sits across a macro from half of
+its leaves. Each SRAM pin has its own ``clkbuf_8`` leaf just outside the
+macro halo, fed from the nearest sub-tap.
+
+The register density of the band varies by a factor of ten between
+columns, from 144 to 1,459 registers a tap. A tap therefore drives nine
+sub-taps whatever its registers, and the sub-taps share them. After the
+tree is placed, the taps whose registers' mean arrival lies more than
+0.05 ns from the clock's mean step one inverter size down or up, in up to
+three rounds. The ``axil_clk`` tree, 135 registers beside the register
+port, is left to the tree builder and then delayed at its root to the
+``core_clk`` mean.
+
+The budget below is read from the slow Liberty with the 5% late derate,
+for the latest path of the prototype on the placement of run r07
+(placement estimates on met4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Load (pF)
+     - Delay (ns)
+     - Arrival (ns)
+     - Skew allowed (ns)
+   * - port
+     - 0.04
+     - 0.15
+     - 0.15
+     - 0
+   * - root
+     - 0.18
+     - 0.24
+     - 0.39
+     - 0
+   * - trunk
+     - 0.36
+     - 0.36
+     - 0.75
+     - 0
+   * - H-tree 1
+     - 0.21
+     - 0.35
+     - 1.10
+     - 0.05
+   * - H-tree 2
+     - 0.37
+     - 0.38
+     - 1.48
+     - 0.05
+   * - tap
+     - 0.2 to 0.5
+     - 0.32 to 0.60
+     - 1.8 to 2.1
+     - 0.15
+   * - sub-tap
+     - 0.02 to 0.25
+     - 0.2 to 0.45
+     - 2.0 to 2.5
+     - 0.2
+   * - leaf
+     - 0.005 to 0.06
+     - 0.2 to 0.5
+     - 2.3 to 3.0
+     - 0.25
+
+On the estimates the budget leaves about 0.3 ns of insertion for routing.
+The skew allowances add to 0.7 ns. The routed figures and the tree's
+picture are in the run records from run r09 on.

@@ -1,272 +1,367 @@
-# Clock trees, SRAM clock pins and timing repair on the propagated clocks
+# Clock trees: a designed tree for core_clk, the tree builder for axil_clk
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage
 set_dont_use $dont_use
-set block [ord::get_db_block]
+# tree settings
+# core_clk: an inverter H-tree from the clk pin to sixteen taps in the band,
+# nine sub-taps a tap, and leaves of at most 20 registers in 80 um bins, a
+# clock gate standing in for a leaf buffer (derived in the plan, section
+# Clock tree).
+set tree_columns 8
+set tap_fanout 9
+set leaf_bin 80.0
+set leaf_size 20
+set root_cell sky130_fd_sc_hd__clkinv_16
+set tree_cell sky130_fd_sc_hd__clkinv_16
+set sub_cell sky130_fd_sc_hd__clkinv_16
+set leaf_buffer sky130_fd_sc_hd__clkbuf_4
+set leaf_gate sky130_fd_sc_hd__sdlclkp_4
+set sram_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set trim_window 0.15
+set trim_rounds 1
 
-# The tree builder would give the SRAMs a macro tree of their own, which
-# clocks them well ahead of their registers. We take their clock pins off
-# the tree and hang each on the leaf of the registers at its own port.
-set sram_clock_pins {}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc box_centre {box} {
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# geometry
+# The band holds the logic between the macro rows, the lower row (R0) facing
+# it with its north edge and the upper row (MX) with its south edge.
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
+set core_y0 [um [$core yMin]]
+set core_y1 [um [$core yMax]]
+set lower_top $core_y0
+set upper_bottom $core_y1
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  foreach pin {clk0 clk1} {
-    set iterm [$inst findITerm $pin]
-    lappend sram_clock_pins $iterm
-    $iterm disconnect
+  if {[$inst getOrient] eq "R0"} {
+    set lower_top [expr {max($lower_top, [um [[$inst getBBox] yMax]])}]
+  } else {
+    set upper_bottom [expr {min($upper_bottom, [um [[$inst getBBox] yMin]])}]
+  }
+}
+set band_y0 [expr {$lower_top + $macro_halo}]
+set band_y1 [expr {$upper_bottom - $macro_halo}]
+set band_mid [expr {($band_y0 + $band_y1) / 2}]
+set column_width [expr {($core_x1 - $core_x0) / $tree_columns}]
+puts [format "band %.1f to %.1f um, %d tap columns of %.1f um" $band_y0 $band_y1 $tree_columns $column_width]
+
+# sinks
+# Every core_clk sink leaves its net: the registers, the SRAM clock pins and
+# the registers behind each clock gate. The gates themselves are rebuilt as
+# leaves below.
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend sinks [list $iterm sram {*}[box_centre [$iterm getBBox]]]
+  } elseif {[string match *dlclkp* [$master getName]]} {
+    lappend gates $inst
+  } else {
+    lappend sinks [list $iterm free {*}[box_centre [$inst getBBox]]]
+  }
+}
+set gate_index 0
+foreach gate $gates {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm gate_$gate_index {*}[box_centre [[$iterm getInst] getBBox]]]
+    }
+  }
+  incr gate_index
+}
+foreach sink $sinks {
+  [lindex $sink 0] disconnect
+}
+puts "core_clk sinks: [llength $sinks], behind [llength $gates] clock gates"
+
+# leaves
+# Sinks of one kind (free, one gate's, an SRAM pin) in one bin share a leaf,
+# split along x into groups of at most leaf_size.
+set bins [dict create]
+foreach sink $sinks {
+  lassign $sink iterm kind x y
+  if {$kind eq "sram"} {
+    dict lappend bins "sram,[llength [dict keys $bins]]" $sink
+    continue
+  }
+  set bin_x [expr {int(($x - $core_x0) / $leaf_bin)}]
+  set bin_y [expr {int(($y - $core_y0) / $leaf_bin)}]
+  dict lappend bins "$kind,$bin_x,$bin_y" $sink
+}
+set leaves {}
+dict for {key members} $bins {
+  set kind [lindex [split $key ,] 0]
+  set groups [expr {int(ceil([llength $members] / double($leaf_size)))}]
+  set per_group [expr {int(ceil([llength $members] / double($groups)))}]
+  set members [lsort -real -index 2 $members]
+  for {set first 0} {$first < [llength $members]} {incr first $per_group} {
+    set group [lrange $members $first [expr {$first + $per_group - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      set sum_x [expr {$sum_x + [lindex $sink 2]}]
+      set sum_y [expr {$sum_y + [lindex $sink 3]}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    # An SRAM pin's leaf stands just outside the halo, opposite the pin.
+    if {$kind eq "sram"} {
+      set macro_box [[[lindex $group 0 0] getInst] getBBox]
+      set step [expr {$macro_halo + 2.0}]
+      if {abs($y - [um [$macro_box yMax]]) < 2.0} {
+        set y [expr {$y + $step}]
+      } elseif {abs($y - [um [$macro_box yMin]]) < 2.0} {
+        set y [expr {$y - $step}]
+      } elseif {abs($x - [um [$macro_box xMin]]) < 2.0} {
+        set x [expr {$x - $step}]
+      } else {
+        set x [expr {$x + $step}]
+      }
+    }
+    lappend leaves [list $kind $x $y $group]
+  }
+}
+puts "leaves: [llength $leaves]"
+
+# taps
+# Sixteen taps, one in each half of each column of the band. A leaf takes
+# the tap of its column and of the nearer half.
+set taps [dict create]
+foreach leaf $leaves {
+  lassign $leaf kind x y
+  set column [expr {min($tree_columns - 1, max(0, int(($x - $core_x0) / $column_width)))}]
+  set half [expr {$y < $band_mid ? 0 : 1}]
+  dict lappend taps "$column,$half" $leaf
+}
+
+# Splits items {kind x y ...} into the given number of groups of nearly
+# equal size, each cut across the longer extent of the items.
+proc split_groups {items groups} {
+  if {$groups <= 1 || [llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  set ys [lsort -real [lmap item $items {lindex $item 2}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set items [lsort -real -index $index $items]
+  set first_groups [expr {$groups / 2}]
+  set cut [expr {max(1, round([llength $items] * double($first_groups) / $groups))}]
+  return [concat [split_groups [lrange $items 0 [expr {$cut - 1}]] $first_groups] \
+                 [split_groups [lrange $items $cut end] [expr {$groups - $first_groups}]]]
+}
+
+# cells and nets
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Places a cell and connects its pins, given as {pin net ...}.
+proc clock_cell {name master x y connections} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  return $inst
+}
+
+proc output_pin {master} {
+  foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      return [$mterm getName]
+    }
   }
 }
 
-# The register behind a pin, through buffers and inverters
-proc register_behind {iterm direction} {
-  for {set depth 0} {$depth < 6} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return "NULL"
-    }
-    if {$direction eq "up"} {
-      set next [$net getFirstOutput]
-      set candidates [list $next]
-    } else {
-      set candidates {}
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          lappend candidates $load
+# root and trunk
+# The root buffer stands at the clk pin on the south edge and drives the
+# trunk to the centre of the band.
+lassign [box_centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] pin_x pin_y
+set root_net [clock_net clk_root]
+clock_cell clk_root_buffer $root_cell $pin_x [expr {$core_y0 + $row_height}] [list A $clock_net [output_pin $root_cell] $root_net]
+set trunk_net [clock_net clk_trunk]
+clock_cell clk_trunk_buffer $tree_cell [expr {$core_x0 + 4 * $column_width}] $band_mid [list A $root_net [output_pin $tree_cell] $trunk_net]
+
+# H-tree
+# The trunk drives two first-level buffers at a quarter of the width, each
+# two second-level buffers between column pairs, and each of those the four
+# taps of its two columns.
+set gate_clones 0
+set leaf_count 0
+set sub_count 0
+set band_height [expr {$band_y1 - $band_y0}]
+for {set first 0} {$first < 2} {incr first} {
+  set first_net [clock_net clk_h1_$first]
+  clock_cell clk_h1_buffer_$first $tree_cell [expr {$core_x0 + (4 * $first + 2) * $column_width}] $band_mid \
+    [list A $trunk_net [output_pin $tree_cell] $first_net]
+  for {set second [expr {2 * $first}]} {$second < 2 * $first + 2} {incr second} {
+    set second_net [clock_net clk_h2_$second]
+    clock_cell clk_h2_buffer_$second $tree_cell [expr {$core_x0 + (2 * $second + 1) * $column_width}] $band_mid \
+      [list A $first_net [output_pin $tree_cell] $second_net]
+    foreach column [list [expr {2 * $second}] [expr {2 * $second + 1}]] {
+      foreach half {0 1} {
+        if {![dict exists $taps $column,$half]} {
+          continue
+        }
+        set tap_net [clock_net clk_tap_${column}_$half]
+        clock_cell clk_tap_buffer_${column}_$half $tree_cell [expr {$core_x0 + ($column + 0.5) * $column_width}] \
+          [expr {$band_y0 + (2 * $half + 1) * $band_height / 4}] [list A $second_net [output_pin $tree_cell] $tap_net]
+
+        # Leaves in the band and leaves beyond the macros take separate
+        # sub-taps, so that no sub-tap sits between them across a macro.
+        set inside {}
+        set outside {}
+        foreach leaf [dict get $taps $column,$half] {
+          if {[lindex $leaf 2] >= $band_y0 - $row_height && [lindex $leaf 2] <= $band_y1 + $row_height} {
+            lappend inside $leaf
+          } else {
+            lappend outside $leaf
+          }
+        }
+        # Every tap drives the same number of sub-taps, shared between the
+        # band and beyond the macros by their leaves, so that the taps see
+        # like loads whatever the register density of their part.
+        set outside_groups 0
+        if {[llength $outside]} {
+          set outside_groups [expr {max(1, round($tap_fanout * double([llength $outside]) / ([llength $inside] + [llength $outside])))}]
+        }
+        set groups {}
+        if {[llength $inside]} {
+          set groups [split_groups $inside [expr {min([llength $inside], $tap_fanout - $outside_groups)}]]
+        }
+        if {[llength $outside]} {
+          set groups [concat $groups [split_groups $outside [expr {min([llength $outside], $outside_groups)}]]]
+        }
+        foreach group $groups {
+          set sub_x [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 1}]] / [llength $group]}]
+          set sub_y [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 2}]] / [llength $group]}]
+          set sub_net [clock_net clk_sub_$sub_count]
+          clock_cell clk_sub_buffer_$sub_count $sub_cell $sub_x $sub_y [list A $tap_net [output_pin $sub_cell] $sub_net]
+          incr sub_count
+          foreach leaf $group {
+            lassign $leaf kind x y members
+            set leaf_net [clock_net clk_leaf_$leaf_count]
+            if {$kind eq "sram"} {
+              clock_cell clk_leaf_buffer_$leaf_count $sram_leaf_buffer $x $y [list A $sub_net X $leaf_net]
+            } elseif {$kind eq "free"} {
+              clock_cell clk_leaf_buffer_$leaf_count $leaf_buffer $x $y [list A $sub_net X $leaf_net]
+            } else {
+              set gate [lindex $gates [string range $kind 5 end]]
+              clock_cell [$gate getName]_leaf_$gate_clones $leaf_gate $x $y [list CLK $sub_net \
+                GATE [[$gate findITerm GATE] getNet] SCE [[$gate findITerm SCE] getNet] GCLK $leaf_net]
+              incr gate_clones
+            }
+            foreach sink $members {
+              [lindex $sink 0] connect $leaf_net
+            }
+            incr leaf_count
+          }
         }
       }
     }
-    foreach candidate $candidates {
-      if {$candidate eq "NULL"} {
-        continue
-      }
-      set inst [$candidate getInst]
-      if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
-        return $inst
-      }
-    }
-    set inst [[lindex $candidates 0] getInst]
-    if {$direction eq "up"} {
-      set iterm [$inst findITerm A]
-    } else {
-      set iterm [$inst findITerm X]
-      if {$iterm eq "NULL"} {
-        set iterm [$inst findITerm Y]
-      }
-    }
-    if {$iterm eq "NULL"} {
-      return "NULL"
-    }
-  }
-  return "NULL"
-}
-
-# Each clock gate drives the root of a large tree, so it gets the strongest size.
-set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1"} {
-    $inst swapMaster $strong_gate
   }
 }
+puts "designed tree: 1 root, 1 trunk, 2 + 4 H-tree buffers, [dict size $taps] taps, $sub_count sub-taps,\
+ $leaf_count leaves of which $gate_clones clock gates"
 
-# trees
-# Dummy loads stop the tree builder here (CTS-0118, no physical master for
-# inv_6), so we build without them.
-set_wire_rc -clock -layer met4
-# A leaf buffer meets the 150 ps clock slew at typical up to about 130 fF,
-# and clusters of 50 within 150 um reached 170 fF, so clusters are kept to 20
-# registers within 80 um.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 80 -branching_point_buffers_distance 500 \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-
-# The clock port would drive a long wire to the tree's root at the centre of
-# its sinks (1 ns and a 1.3 ns slew at the slow corner), so a root buffer
-# stands at the pin. It goes in after the tree, since the tree builder skips
-# a clock net that already has a buffer (CTS-0105) and left the 1,641
-# ungated registers on one repaired wire.
-set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set pin_box [$clock_pin getBBox]
-set dbu [$block getDbUnitsPerMicron]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set pin_y [expr {[$pin_box yMax] / double($dbu) + 5.0}]
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [[[$block findBTerm clk] getNet] getName]] \
-  -location [list $pin_x $pin_y] -buffer_name clk_port_buffer -net_name clk_root
-
-# Registers on tree branches
-# The tree builder leaves a register that no cluster took on the branch net
-# itself, whose long wire gave it up to 0.6 ns of clock slew at typical, so
-# each such register gets a small buffer of its own.
-set register_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-  dict set register_pins [sta::sta_to_db_pin $pin] $pin
+# The clones take over each gate's registers, so the gates and their
+# output nets go.
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $gated_net
 }
-set count 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match *buf* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set registers {}
-  set branches 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[dict exists $register_pins $iterm] && ![$master isBlock] && ![string match *dlclkp* [$master getName]]} {
-      lappend registers $iterm
-    } elseif {[string match *buf* [$master getName]]} {
-      incr branches
-    }
-  }
-  if {!$branches} {
-    continue
-  }
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [dict get $register_pins $iterm] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name branch_register_buffer_$count -net_name branch_register_$count
-    incr count
-  }
-}
-puts "registers on branches: $count buffered"
-
-# Clock gates
-# The tree builder drives the clock gates like macros, three at a time from
-# one branch up to 900 um long, so each gate gets a buffer beside it too.
-set gates 0
-foreach inst [$block getInsts] {
-  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins [$inst getName]/CLK] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clock_gate_buffer_$gates -net_name clock_gate_clock_$gates
-  incr gates
-}
-puts "clock gates: $gates buffered"
-
-# SRAM clocks on their register leaves: clk0 with the port 0 launch
-# registers of the address, clk1 with the port 1 read capture. Synthesis
-# drops the capture of a read bit that nothing uses, so we take the first
-# bit that has one.
-foreach iterm $sram_clock_pins {
-  set inst [$iterm getInst]
-  set register "NULL"
-  for {set bit 0} {$bit < 8 && $register eq "NULL"} {incr bit} {
-    if {[$iterm getMTerm] eq [[$inst getMaster] findMTerm clk0]} {
-      set register [register_behind [$inst findITerm "addr0\[$bit\]"] up]
-    } else {
-      set register [register_behind [$inst findITerm "dout1\[$bit\]"] down]
-    }
-  }
-  if {$register eq "NULL"} {
-    utl::error FLW 50 "no register found for [$inst getName]/[[$iterm getMTerm] getName]"
-  }
-  set leaf [[$register findITerm CLK] getNet]
-  $iterm connect $leaf
-  puts "[$inst getName]/[[$iterm getMTerm] getName] on [$leaf getName] with [$register getName]"
-}
-
-# A leaf can lie a few hundred um from the SRAM pin that it now drives, which
-# gave up to 1.2 ns of clock slew at the slow corner, so each SRAM clock pin
-# gets a buffer halfway along. repair_clock_nets at 300 um mended that too,
-# but its 270 buffers over the whole tree added 1.8 ns of insertion delay.
-set dbu [$block getDbUnitsPerMicron]
-set count 0
-foreach iterm $sram_clock_pins {
-  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
-  set box [$iterm getBBox]
-  set x [expr {($driver_x + ([$box xMin] + [$box xMax]) / 2) / 2.0 / $dbu}]
-  set y [expr {($driver_y + ([$box yMin] + [$box yMax]) / 2) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $pin_name] \
-    -location [list $x $y] -buffer_name sram_clock_buffer_$count -net_name sram_clock_$count
-  incr count
-}
+global_connect
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
-# The clock arrivals below count on propagated clocks.
-set ::clock_tree_built 1
+# The arrivals below count on propagated clocks.
+read_constraints_after_tree
+set_wire_rc -clock -layer met4
 estimate_parasitics -placement
 
-# early leaves
-# The tree builder matches the free branches only coarsely to the gated ones:
-# in run r05 the registers near the root, the output stage among them, were
-# clocked up to 1.7 ns before the mean arrival that the port budgets count
-# from, and m_axis_tready missed setup into them by 1.06 ns. A delay cell goes
-# in ahead of each leaf buffer whose registers' mean arrival lies more than
-# 0.6 ns (about 0.7 of the cell's step) before the clock's mean. Only a buffer
-# or inverter that drives registers alone is delayed, never a branch or a gate.
-proc early_leaves {clock corner threshold} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  set mean [dict get $means $corner]
-  set leaves [dict create]
+# tap trim
+# Taps over few registers drive light sub-taps and run early. A tap whose
+# registers' mean arrival lies more than trim_window from the clock's mean
+# steps one inverter size down (early) or up (late). One step moves a tap by
+# about 0.3 ns, so the window is half of that, and a second round only
+# swung taps back and forth.
+set inverter_sizes {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+for {set round 0} {$round < $trim_rounds} {incr round} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set mean [dict get $means slow]
+  set by_tap [dict create]
+  set times {}
   dict for {pin corners} $pins {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    dict lappend leaves [$net getName] [dict get $corners $corner]
+    set time [dict get $corners slow]
+    lappend times $time
+    set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    set leaf_input [$leaf findITerm A]
+    if {$leaf_input eq "NULL"} {
+      set leaf_input [$leaf findITerm CLK]
+    }
+    set sub [[[$leaf_input getNet] getFirstOutput] getInst]
+    dict lappend by_tap [[[[$sub findITerm A] getNet] getFirstOutput] getInst] $time
   }
-  set early {}
-  set skipped 0
-  dict for {net_name times} $leaves {
-    set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$mean - $leaf_mean <= $threshold} {
+  set times [lsort -real $times]
+  set resized 0
+  dict for {tap tap_times} $by_tap {
+    set offset [expr {([tcl::mathop::+ {*}$tap_times] / [llength $tap_times] - $mean) * 1e9}]
+    set size [lsearch $inverter_sizes [[$tap getMaster] getName]]
+    if {$offset < -$trim_window && $size > 0} {
+      incr size -1
+    } elseif {$offset > $trim_window && $size < [llength $inverter_sizes] - 1} {
+      incr size
+    } else {
       continue
     }
-    set net [[ord::get_db_block] findNet $net_name]
-    set driver [$net getFirstOutput]
-    set input "NULL"
-    if {$driver ne "NULL"} {
-      set input [[$driver getInst] findITerm A]
-    }
-    set registers_only 1
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "CLK"} {
-        set registers_only 0
-      }
-      set master [[$load getInst] getMaster]
-      if {[$load isInputSignal] && ([$master isBlock] || [string match *dlclkp* [$master getName]])} {
-        set registers_only 0
-      }
-    }
-    if {$input eq "NULL" || !$registers_only} {
-      incr skipped
-      continue
-    }
-    lappend early [list [[$driver getInst] getName]/A [expr {($mean - $leaf_mean) * 1e9}]]
+    $tap swapMaster [[ord::get_db] findMaster [lindex $inverter_sizes $size]]
+    puts [format "  %s %+.3f ns, now %s" [$tap getName] $offset [lindex $inverter_sizes $size]]
+    incr resized
   }
-  return [list $early $skipped]
-}
-set early_cell sky130_fd_sc_hd__clkdlybuf4s50_2
-set delayed 0
-for {set round 0} {$round < 4} {incr round} {
-  lassign [early_leaves core_clk slow 0.6e-9] early skipped
-  puts [format "early leaves, round %d: %d to delay, %d skipped (no buffer driver or not only registers)" \
-    $round [llength $early] $skipped]
-  if {![llength $early]} {
+  puts [format "trim round %d: core_clk %.3f to %.3f ns, mean %.3f ns, %d taps resized" $round \
+    [expr {[lindex $times 0] * 1e9}] [expr {[lindex $times end] * 1e9}] [expr {$mean * 1e9}] $resized]
+  if {!$resized} {
     break
-  }
-  foreach leaf $early {
-    lassign $leaf pin gap
-    insert_buffer -buffer_cell $early_cell -load_pins [get_pins $pin] \
-      -buffer_name early_leaf_delay_$delayed -net_name early_leaf_$delayed
-    incr delayed
   }
   detailed_placement
   estimate_parasitics -placement
 }
-puts [format "early leaves: %d delay cells, core_clk mean %.3f ns" $delayed [mean_clock_arrival core_clk slow]]
 
-# The port delays count from a register at the mean arrival, chosen once the
-# early leaves have moved it.
+# axil_clk
+# Its 135 registers sit beside the register port, so the tree builder serves.
+# Given the one net, it leaves the core_clk tree as it is.
+clock_tree_synthesis -clk_nets [list [[[$block findBTerm axil_clk] getNet] getName]] \
+  -sink_clustering_enable -dont_use_dummy_load -sink_clustering_size 20 -sink_clustering_max_diameter 80 \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+detailed_placement
+
+# The port delays count from a register at the mean arrival.
 read_constraints_after_tree
 estimate_parasitics -placement
 

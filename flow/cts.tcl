@@ -371,13 +371,15 @@ estimate_parasitics -placement
 set core_arrival [mean_clock_arrival core_clk slow]
 set axil_arrival [mean_clock_arrival axil_clk slow]
 puts [format "mean arrival before balance: core_clk %.3f ns, axil_clk %.3f ns" $core_arrival $axil_arrival]
-set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+# A clkdlybuf4s50_2 moved the mean by 0.86 to 1.09 ns a cell and left
+# axil_clk 0.32 ns past core_clk in run r09, so the steps are clkbuf_4s.
+set delay_cell sky130_fd_sc_hd__clkbuf_4
 set port_net [get_nets [[[$block findBTerm axil_clk] getNet] getName]]
 # A cell goes in while the gap is over half the last cell's step, so that the
 # balance ends within half a step of core_clk rather than a whole one past it.
 set count 0
 set step 0.0
-while {$core_arrival - $axil_arrival > max(0.15, $step / 2.0) && $count < 20} {
+while {$core_arrival - $axil_arrival > max(0.15, $step / 2.0) && $count < 30} {
   insert_buffer -buffer_cell $delay_cell -net $port_net \
     -buffer_name axil_clk_delay_$count -net_name axil_clk_delayed_$count
   incr count

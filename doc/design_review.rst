@@ -120,3 +120,99 @@ Second review
        last cell at the transmitted symbol rate and the IFFT to take each
        symbol within one symbol period. A late start sets the late flag.
      - ``symbol_rate``
+
+Mutants that change no output
+-----------------------------
+
+Two mutants of the sign-off's mutant check (numbers 13 and 27 at the default
+seed) pass every bench run, and no input sequence can tell either of them
+apart from the design. The check's own proof starts from zeros and gives up
+after about a minute, which is too short here, because one argument rests on
+the 45,000-cycle latency and the other on the contents of the accumulator
+banks. We give the arguments in place of a test.
+
+Output pending flag (mutant 13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant inverts bit 0 of the decoded select of
+``pending[out_half] <= 1'b0`` in ``ace_output``. The start of a symbol in
+half 0 then clears neither pending flag, and the start of a symbol in half 1
+clears both.
+
+After a core reset the classifier writes the accepted symbols into halves 0,
+1, 0 and so on, and the output reads them in the same order, because
+``write_half`` and ``out_half`` both reset to 0 and each toggles once per
+symbol. We call the symbols S0, S1, S2 and so on, so S(k) sits in half
+k mod 2. The mutant's ``pending[0]`` differs from the design's only from the
+start of an even symbol S(k) to the start of S(k+1), where the mutant holds 1
+and the design holds 0. ``pending[0]`` is read only through ``begin_symbol``,
+and only while ``out_half`` and ``reading`` are both 0. Within the interval
+the output is either reading S(k), with ``reading`` set, or has finished it
+and waits for S(k+1) with ``out_half`` at 1, so the extra 1 is never read.
+If S(k+1) never comes, the flag stays at 1 unread until the next reset.
+
+At the start of S(k+1) the mutant also clears ``pending[0]``, which would
+lose a symbol if ``due[0]`` for S(k+2) had already arrived. It cannot have.
+S(k+2) takes its first cell only after S(k) has released half 0, and it is
+accepted at least 853 cycles after S(k+1), so its due time lies some 45,000
+cycles past the end of S(k) and at least 853 cycles past the due time of
+S(k+1). S(k+1) starts one cycle after the later of those two, with
+``pending[0]`` at 0 in the design, and the two agree from then on. A core
+reset clears ``pending``, ``out_half``, ``reading``, the deadline counters
+and the classifier's half pointer in the same cycle. No register setting
+reaches the deadline counters, which count from the last cell alone.
+
+Projector beat reset (mutant 27)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant resets ``beat[1]`` of ``ace_projector`` to 1 instead of 0. During
+a core reset only that bit is set, and after the release one phantom beat
+walks through ``beat[2]`` to ``beat[20]`` in 19 cycles. ``pass_phase`` resets
+to 0, so the phantom acts as a beat of phase 0. No projector start can come
+within those cycles, because a start needs an accepted symbol (853 cells
+after the first ``tlast`` that follows the reset) and then the inverse and
+clip passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Stage
+     - Use of the beat flag
+     - Effect of the phantom
+   * - ``ACC_READ`` (5)
+     - accumulator read, phases 1 to 3
+     - none
+   * - ``STORE_READ`` (6)
+     - store read, phase 3
+     - none
+   * - ``SUMMED`` (10)
+     - accumulator write, phases 0 to 2
+     - one write to both banks at ``bin[SUMMED]``
+   * - ``PROJECTED`` (12)
+     - accumulator write, phase 3
+     - none
+   * - ``SQUARES`` + 3 and ``CROSSES`` + 3 (16, 18)
+     - step sums, phase 3
+     - none
+   * - every stage
+     - enable of the datapath clock gate
+     - the gate stays open during the reset and for 19 cycles after it
+
+The write into the accumulator banks is the only change that reaches a
+macro. Every read of an accumulator address comes from phase 1, 2 or 3 or
+from the update pass, and each of these follows the phase 0 pass of its own
+iteration, which writes all 512 addresses of both banks (the forward stream
+brings bins b and b + 512 for every b from 0 to 511). The phantom value is
+therefore overwritten before anything reads it.
+
+The open clock gate moves values through datapath registers that have no
+reset. Each of them is a pipeline stage that is read only under the beat
+flag of its own stage, or one of the step sums, which every projector start
+clears. The divider samples ``sum_n`` and ``sum_d`` only at its own start,
+after phase 3. ``done`` comes from ``final_beat``, which the mutant leaves
+alone, and ``pass_phase`` and ``beat_count`` do not depend on ``beat``.
+
+Neither argument has been proved by a tool. A weakness of the bench stands
+beside them: each run starts only one to four symbols in half 1, so long
+alternation between the halves is barely exercised.

@@ -154,10 +154,15 @@ congestion: $(OUT)/repair.odb
 
 # continuous integration: the bench, the flow through placement, the early
 # sign-off of the placed database and the floorplan check
+# The bench group builds the bench three times (runs, coverage and mutants)
+# and then runs each mutant on one core, so it gets the cores that the flow
+# leaves free. The flow keeps NUM_CORES, which is part of each stage's stamp.
+BENCH_CORES ?= $(NUM_CORES)
+
 ci: ci-bench ci-early ci-floorplan
 
 ci-bench:
-	signoff run signoff/ace.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
+	signoff run signoff/ace.toml -j $(BENCH_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
 
 ci-flow: $(OUT)/detail_place.odb
 

@@ -831,3 +831,22 @@ for the latest path of the prototype on the placement of run r07
 On the estimates the budget leaves about 0.3 ns of insertion for routing.
 The skew allowances add to 0.7 ns. The routed figures and the tree's
 picture are in the run records from run r09 on.
+
+Repair margins
+--------------
+
+The B stepping runs the routed base at 12.121 ns, 0.473 ns shorter than
+the base period, and its ECO may touch only 3% of the instances (about
+4,100). Setup is therefore repaired at each stage of the base as if the
+period were 0.5 ns shorter (``repair_timing -setup_margin 0.5``), so that
+only paths that the estimates misjudge are left for the ECO. In run r07,
+without the margin, 110 endpoints failed at 12.121 ns. A shorter period
+brings no new hold check, so the ECO's share goes to setup.
+
+Extraction at the slow corner reads more capacitance than the placement
+and global-route estimates. In run r07, 3,043 pins that the last repair had
+passed were over the 0.75 ns slew limit after extraction, most of them on
+long nets in the engine and on antenna diodes. ``repair_design`` therefore
+aims 40% below the slew limit and 20% below the capacitance limit. Hold is
+repaired with a 0.05 ns margin over the SDC's 0.05 ns uncertainty at both
+corners.

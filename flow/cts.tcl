@@ -393,8 +393,8 @@ while {$core_arrival - $axil_arrival > max(0.15, $step / 2.0) && $count < 30} {
 
 # timing repair on the built trees
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -11,61 +11,102 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
-# SRAM read capture registers beside their pins
-# A dout1 pin drives its capture register alone. Left to the placer, a
-# register could sit far into the band, and in run r07 u_store_bank_0 dout1[28]
-# drove 31 fF against its 27.56 fF limit. Each capture register is put in the
-# first row outside the macro's halo, under its pin, and held there through
-# global placement; detailed placement then legalizes it with the rest.
+# SRAM registers beside their pins
+# Left to the placer, the registers at the SRAM ports sat far into the band.
+# In run r07 u_store_bank_0 dout1[28] drove 31 fF against its 27.56 fF limit,
+# and long met4 runs into csb0 and addr0 pins broke the antenna ratio where
+# no diode could reach. Each register that drives a macro input (directly or
+# through one inverter) or that a macro output drives alone is put in the
+# first row or site outside the macro's halo, beside its pin, and held there
+# through global placement; detailed placement then legalizes it with the
+# rest. A register on the pins of two macros stands beside the first.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_step [expr {round($row_height * $dbu)}]
 set site_step [expr {round($site_width * $dbu)}]
-set captures {}
+set halo [expr {round($macro_halo * $dbu)}]
+
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
+}
+
+# The register behind a macro pin: the driver of an input pin, directly or
+# through one inverter or buffer, or the one register that an output pin
+# drives; else NULL.
+proc pin_register {iterm} {
+  set net [$iterm getNet]
+  if {[$iterm isOutputSignal]} {
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
+    if {[llength $loads] == 1 && [is_register [lindex $loads 0]]} {
+      return [lindex $loads 0]
+    }
+    return "NULL"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return "NULL"
+  }
+  set inst [$driver getInst]
+  if {[is_register $inst]} {
+    return $inst
+  }
+  if {![regexp {__(inv|buf|clkinv|clkbuf)_} [[$inst getMaster] getName]]} {
+    return "NULL"
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+    return "NULL"
+  }
+  set inst [[[$input getNet] getFirstOutput] getInst]
+  return [expr {[is_register $inst] ? $inst : "NULL"}]
+}
+
+set held {}
+set skipped 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
   }
   set macro_box [$macro getBBox]
   foreach iterm [$macro getITerms] {
-    if {![string match {dout1*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
       continue
     }
-    set loads {}
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads $load
-      }
+    if {[[$iterm getMTerm] getName] in {clk0 clk1} || [$iterm getNet] eq "NULL"} {
+      continue
     }
-    set pin_name [$macro getName]/[[$iterm getMTerm] getName]
-    if {[llength $loads] != 1 || [[$loads getMTerm] getName] ne "D"} {
-      utl::error FLW 20 "$pin_name drives [llength $loads] inputs, not one register's D"
+    set register [pin_register $iterm]
+    if {$register eq "NULL" || $register in $held} {
+      incr skipped
+      continue
     }
-    set register [$loads getInst]
     set pin_box [$iterm getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_step) * $site_step}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set width [[$register getMaster] getWidth]
     if {[$pin_box yMax] >= [$macro_box yMax]} {
-      set edge [expr {[$macro_box yMax] + round($macro_halo * $dbu)}]
-      set y [expr {[$core yMin] + (($edge - [$core yMin] + $row_step - 1) / $row_step) * $row_step}]
+      set y [expr {[$macro_box yMax] + $halo + $row_step - 1}]
     } elseif {[$pin_box yMin] <= [$macro_box yMin]} {
-      set edge [expr {[$macro_box yMin] - round($macro_halo * $dbu)}]
-      set y [expr {[$core yMin] + (($edge - [$core yMin]) / $row_step - 1) * $row_step}]
+      set y [expr {[$macro_box yMin] - $halo - $row_step}]
+    } elseif {[$pin_box xMin] <= [$macro_box xMin]} {
+      set x [expr {[$macro_box xMin] - $halo - $width - $site_step}]
     } else {
-      utl::error FLW 21 "$pin_name is on neither the north nor the south edge"
+      set x [expr {[$macro_box xMax] + $halo + $site_step}]
     }
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_step) * $site_step}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_step) * $row_step}]
     $register setLocation $x $y
     $register setPlacementStatus LOCKED
-    lappend captures $register
+    lappend held $register
   }
 }
-puts "SRAM read capture registers placed under their pins: [llength $captures]"
+puts "SRAM port registers placed beside their pins: [llength $held], pins without a register of their own: $skipped"
 
 # Timing-driven placement spent over half an hour in its first repair_design
 # at this size, so we place for wire length and repair in the next stages.
 global_placement -density $place_density -pad_left 1 -pad_right 1
-foreach register $captures {
+foreach register $held {
   $register setPlacementStatus PLACED
 }
 # scan enable tree

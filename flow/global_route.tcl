@@ -19,13 +19,13 @@ global_route -verbose -congestion_report_file $::env(BUILD)/reports/global_route
 
 # repair on global route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
@@ -38,7 +38,7 @@ repair_antennas -iterations 5 -ratio_margin 30
 # The diodes load the nets that they protect, which took about 800 diode pins
 # past the slew limit, so we repair again and then the antennas of what moved.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -7,13 +7,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # setup and hold
 # Repair after legalizing, so that the few cells it changes move little.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -29,7 +29,7 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 STAMP := flow/stamp.sh
 COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc $(OUT)/views/done
 
-.PHONY: all views synth floorplan pdn scan global_place stitch detail_place place cts global_route \
+.PHONY: all sram-views synth floorplan pdn scan global_place stitch detail_place place cts global_route \
         detail_route final picture reports congestion signoff ci \
         ci-bench ci-flow ci-early ci-floorplan signoff-early clean FORCE
 .DEFAULT_GOAL := all
@@ -45,7 +45,7 @@ $(OUT)/views/done: $(OUT)/stamps/views.sha
 	flow/views.sh $(VIEWS)
 	cd $(VIEWS) && sha256sum *.lef *.lib > $@
 
-views: $(OUT)/views/done
+sram-views: $(OUT)/views/done
 
 # synthesis in OpenROAD-flow-scripts
 ORFS_RESULTS := $(OUT)/orfs/results/sky130hd/ace/base
@@ -194,3 +194,5 @@ signoff: $(FINAL)/ace.gds
 
 clean:
 	rm -rf $(OUT)
+
+include flow/handoff.mk

@@ -216,3 +216,124 @@ alone, and ``pass_phase`` and ``beat_count`` do not depend on ``beat``.
 Neither argument has been proved by a tool. A weakness of the bench stands
 beside them: each run starts only one to four symbols in half 1, so long
 alternation between the halves is barely exercised.
+
+Clock tree review
+-----------------
+
+The scripted ``core_clk`` tree (plan, section Clock tree) was reviewed
+before its first routed run, against the statement of work and the plan,
+by working cases through a prototype: the tree alone, built on run r07's
+placement with three trim rounds, read with the slow, fast and typical
+Liberty, clocks on met4 and placement parasitics. Where a row names run
+r09, the figure is from that run's clock tree stage. No database was
+routed or extracted for the review, so every figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Tap trim. One inverter size moves a tap by about 0.3 ns, twice the
+       0.15 ns window, and the round never measures what it changed. In
+       the prototype taps swung between ``clkinv_8`` and ``clkinv_16``
+       over three rounds and the tree ended at 2.790 to 3.643 ns, worse
+       than before the trim (2.529 to 3.237 ns).
+     - serious
+     - The trim is removed. Every tap drives the same number of sub-taps,
+       which already brought the taps' means within 0.6 ns of each other
+       in run r09.
+     - ``scripts/clock_tree.sh``, signoff ``clocks``
+   * - Wire model. The budget and the trim used met4 RC, but every later
+       read of the SDC sources the platform's RC, which puts clocks on met3
+       with 45% more capacitance. In run r09 the core mean read 2.99 ns at
+       the trim and 3.56 ns before the ``axil_clk`` balance, with no change
+       to the tree, and the latest register 3.96 ns.
+     - serious
+     - The tree stage now reports on the platform's RC alone. On met3 RC
+       seven stages do not fit in 3.3 ns, so the insertion target stays
+       open on this third attempt, with the figure of the routed run.
+     - ``scripts/clock_tree.sh`` on the routed and extracted block
+   * - Clock pin slew at typical. With 20 registers on a ``sdlclkp_4``
+       clone or a ``clkbuf_4``, 7,617 of 11,423 register clock pins were
+       over the 150 ps limit of the ``clocks`` check (worst 230 ps).
+     - serious
+     - Leaves hold at most 12 registers in 50 um bins, free leaves are
+       ``clkbuf_8``, and a tap drives twelve sub-taps.
+     - signoff ``clocks``
+   * - Slew on trimmed taps. A tap cut to ``clkinv_8`` drove 0.55 pF with
+       about 1.0 ns of slew at the slow corner, over the 0.75 ns limit, and
+       repair does not touch clock nets.
+     - serious
+     - Removed with the trim.
+     - signoff ``electrical``
+   * - ``axil_clk`` balance. Each ``clkdlybuf4s50_2`` moved the mean by
+       0.86 to 1.09 ns, so the balance stopped 0.31 ns past the core mean
+       in run r09, with ``axil_clk`` registers at up to 4.08 ns.
+     - serious
+     - The balance steps with ``clkbuf_4`` cells (commit 64364f0) and ends
+       within 0.15 ns of the core mean. It is made at the slow corner only.
+     - ``scripts/clock_tree.sh``, signoff ``slack`` (hold at the fast corner)
+   * - Port registers against the mean, checked. The stream registers lie
+       -0.25 to +0.34 ns from the mean at the slow corner and -0.10 to
+       +0.14 ns at the fast corner. Six classifier clock gate clones that
+       ``s_axis_tvalid`` reaches are clocked 0.57 to 0.63 ns before the
+       mean; the project's script leaves gates out.
+     - minor
+     - None unless the ``clocks`` check counts clock gates as port
+       registers.
+     - ``scripts/clock_tree.sh``, signoff ``clocks``
+   * - Scan shift hold across leaves, not measured on the prototype. Chains
+       run in 40 um bands across tap columns, so a shift from an early tap
+       into a late one can miss hold at the fast corner.
+     - minor
+     - None beyond the repair: shift hold is the ``SCD`` check that hold
+       repair sees with ``scan_en`` free. Run r09 fixed all 89 hold misses
+       after the tree with 90 buffers.
+     - signoff ``slack`` (shift mode, fast corner)
+   * - Routes over macros. The macros block met1 to met4, but the
+       estimates route straight across them, so the trunk over
+       ``grid_bank_0`` and the sub-taps beyond the macro rows detour when
+       routed. Legalizing the tree moved one cell by up to 214 um.
+     - minor
+     - Not changed. The routed run shows the detours' cost.
+     - ``scripts/clock_tree.sh`` on the routed block
+   * - Clock gating check at the clones, checked. After ``repair_design``
+       the worst setup over the 833 ``GATE`` pins was +3.66 ns at 12.594 ns
+       and the worst hold at the fast corner +0.31 ns. No exception names
+       an enable, a gate or a gated register.
+     - none
+     - None.
+     - signoff ``slack``, ``exceptions``
+   * - Clock gating in shift mode, checked by reading. Every clone takes
+       the original gate's ``SCE`` net, a buffered ``test_mode``, so every
+       gated register shifts with ``test_mode`` at 1.
+     - none
+     - None.
+     - ``scripts/scan_shift.sh``, signoff ``slack`` (shift)
+   * - Polarity and duty cycle, checked. Six inverters bring the true clock
+       to all 11,423 sinks, and the high phase stays at least 6.08 ns.
+     - none
+     - None.
+     - signoff ``slack`` (pulse width), ``equiv``
+   * - Equivalence with cloned gates, checked by reading, not run. Each
+       clone keeps the original's ``GATE`` and ``SCE`` nets, so every gated
+       register keeps its enable. The six RTL gate instances are removed.
+     - none
+     - None.
+     - signoff ``equiv``, ``rtl``, ``structure``
+   * - Antenna on the tree, checked by calculation. A 1,000 um met4 run
+       into a ``clkinv_16`` input reads 347 against 400 without a diode,
+       and each SRAM clock pin sits about 12 um from its own ``clkbuf_8``.
+     - none
+     - None.
+     - signoff ``antenna``
+   * - SRAM clock pins, checked. The 20 pins arrive at 2.91 to 3.39 ns,
+       inside the registers' spread, and the read half cycle into the
+       ``dout1`` capture registers has +3.53 ns at worst. Port 0 and hold
+       at the macros were not reported.
+     - none
+     - None.
+     - signoff ``slack``, ``scripts/clock_tree.sh``

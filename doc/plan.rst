@@ -737,21 +737,21 @@ with the same number of stages from the ``clk`` pin to every sink:
      - between column pairs
      - four taps, 238 um across and 222 um up or down
    * - tap
-     - ``clkinv_2`` to ``clkinv_16``
+     - ``clkinv_16``
      - 16
      - centre of each half of the eight 477 um columns of the band
-     - nine sub-taps
+     - twelve sub-taps
    * - sub-tap
      - ``clkinv_16``
-     - 144
+     - 192
      - centre of its leaves
      - the leaves of its share of the tap's region
    * - leaf
-     - ``clkbuf_4``, a clone of the clock gate (``sdlclkp_4``), or
+     - ``clkbuf_8``, a clone of the clock gate (``sdlclkp_4``), or
        ``clkbuf_8`` for an SRAM pin
-     - about 1,190
+     - about 1,830
      - centre of its sinks
-     - at most 20 registers of one kind in an 80 um bin, or one SRAM pin
+     - at most 12 registers of one kind in a 50 um bin, or one SRAM pin
 
 Six inverting stages bring the true clock to the leaves. Inverters are used
 because a ``clkinv_16`` is about 40% faster than a ``clkbuf_16`` at the same
@@ -760,24 +760,27 @@ load and input slew (0.30 against 0.53 ns at 0.2 pF and 0.3 ns in).
 Every clock gate is cloned once for each leaf of its registers, with the
 same ``GATE`` and ``SCE`` nets, so that a gate stands where a free register
 has its leaf buffer. A gated register and a free register then see the
-same seven cells. About 830 clones replace the six gates. Sinks beyond the
+same seven cells. About 1,380 clones replace the six gates. Sinks beyond the
 macros (the port-0 registers in the outer channels, the ``clk0`` pins) get
 sub-taps of their own, so that no sub-tap sits across a macro from half of
 its leaves. Each SRAM pin has its own ``clkbuf_8`` leaf just outside the
 macro halo, fed from the nearest sub-tap.
 
 The register density of the band varies by a factor of ten between
-columns, from 144 to 1,459 registers a tap. A tap therefore drives nine
-sub-taps whatever its registers, and the sub-taps share them. After the
-tree is placed, the taps whose registers' mean arrival lies more than
-0.05 ns from the clock's mean step one inverter size down or up, in up to
-three rounds. The ``axil_clk`` tree, 135 registers beside the register
+columns, from 144 to 1,459 registers a tap. A tap therefore drives twelve
+sub-taps whatever its registers, and the sub-taps share them. The leaf size
+is set by the clock slew limit of 150 ps at the typical corner. Leaves of
+20 registers in 80 um bins left 7,546 register clock pins over it on run
+r09's placement, and leaves of 12 in 50 um bins 171, most of them the
+``axil_clk`` registers before their own tree. A trim that stepped early
+taps one inverter size down moved a tap by about 0.3 ns, twice its window,
+and was dropped. The ``axil_clk`` tree, 135 registers beside the register
 port, is left to the tree builder and then delayed at its root to the
-``core_clk`` mean.
+``core_clk`` mean in ``clkbuf_4`` steps.
 
 The budget below is read from the slow Liberty with the 5% late derate,
-for the latest path of the prototype on the placement of run r07
-(placement estimates on met4):
+for the latest path of the first prototype (leaves of 20) on the placement
+of run r07, with placement estimates on met4:
 
 .. list-table::
    :header-rows: 1
@@ -828,9 +831,16 @@ for the latest path of the prototype on the placement of run r07
      - 2.3 to 3.0
      - 0.25
 
-On the estimates the budget leaves about 0.3 ns of insertion for routing.
-The skew allowances add to 0.7 ns. The routed figures and the tree's
-picture are in the run records from run r09 on.
+On met4 the budget leaves about 0.3 ns of insertion for routing, and the
+skew allowances add to 0.7 ns. The router takes clock wires on met3 and
+met4, and met3 has 45% more capacitance a micron (0.215 against 0.148 fF).
+On met3 estimates the tree of 12-register leaves reads 3.21 to 3.87 ns
+(mean 3.65 ns, skew 0.66 ns) on run r09's placement, and 3.08 ns mean on
+met4. Seven stages of about 0.45 ns at the slow corner do not fit in
+3.3 ns once the wires are on met3, so the insertion target is missed on
+this third attempt; the routed figure is in the run records. Fewer stages
+would need a larger fanout a stage, and so slower slews, or clock wires on
+met5, which carries the power grid.
 
 Repair margins
 --------------

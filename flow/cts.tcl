@@ -5,21 +5,20 @@ load_stage
 set_dont_use $dont_use
 # tree settings
 # core_clk: an inverter H-tree from the clk pin to sixteen taps in the band,
-# nine sub-taps a tap, and leaves of at most 20 registers in 80 um bins, a
+# twelve sub-taps a tap, and leaves of at most 12 registers in 50 um bins, a
 # clock gate standing in for a leaf buffer (derived in the plan, section
-# Clock tree).
+# Clock tree). Leaves of 20 registers in 80 um bins left 7,546 register clock
+# pins over 150 ps at the typical corner on run r09's placement.
 set tree_columns 8
-set tap_fanout 9
-set leaf_bin 80.0
-set leaf_size 20
+set tap_fanout 12
+set leaf_bin 50.0
+set leaf_size 12
 set root_cell sky130_fd_sc_hd__clkinv_16
 set tree_cell sky130_fd_sc_hd__clkinv_16
 set sub_cell sky130_fd_sc_hd__clkinv_16
-set leaf_buffer sky130_fd_sc_hd__clkbuf_4
+set leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set leaf_gate sky130_fd_sc_hd__sdlclkp_4
 set sram_leaf_buffer sky130_fd_sc_hd__clkbuf_8
-set trim_window 0.15
-set trim_rounds 1
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -298,59 +297,6 @@ global_connect
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-
-# The arrivals below count on propagated clocks.
-read_constraints_after_tree
-set_wire_rc -clock -layer met4
-estimate_parasitics -placement
-
-# tap trim
-# Taps over few registers drive light sub-taps and run early. A tap whose
-# registers' mean arrival lies more than trim_window from the clock's mean
-# steps one inverter size down (early) or up (late). One step moves a tap by
-# about 0.3 ns, so the window is half of that, and a second round only
-# swung taps back and forth.
-set inverter_sizes {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
-for {set round 0} {$round < $trim_rounds} {incr round} {
-  lassign [::clock_arrival::measure core_clk] name pins means
-  set mean [dict get $means slow]
-  set by_tap [dict create]
-  set times {}
-  dict for {pin corners} $pins {
-    set time [dict get $corners slow]
-    lappend times $time
-    set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-    set leaf_input [$leaf findITerm A]
-    if {$leaf_input eq "NULL"} {
-      set leaf_input [$leaf findITerm CLK]
-    }
-    set sub [[[$leaf_input getNet] getFirstOutput] getInst]
-    dict lappend by_tap [[[[$sub findITerm A] getNet] getFirstOutput] getInst] $time
-  }
-  set times [lsort -real $times]
-  set resized 0
-  dict for {tap tap_times} $by_tap {
-    set offset [expr {([tcl::mathop::+ {*}$tap_times] / [llength $tap_times] - $mean) * 1e9}]
-    set size [lsearch $inverter_sizes [[$tap getMaster] getName]]
-    if {$offset < -$trim_window && $size > 0} {
-      incr size -1
-    } elseif {$offset > $trim_window && $size < [llength $inverter_sizes] - 1} {
-      incr size
-    } else {
-      continue
-    }
-    $tap swapMaster [[ord::get_db] findMaster [lindex $inverter_sizes $size]]
-    puts [format "  %s %+.3f ns, now %s" [$tap getName] $offset [lindex $inverter_sizes $size]]
-    incr resized
-  }
-  puts [format "trim round %d: core_clk %.3f to %.3f ns, mean %.3f ns, %d taps resized" $round \
-    [expr {[lindex $times 0] * 1e9}] [expr {[lindex $times end] * 1e9}] [expr {$mean * 1e9}] $resized]
-  if {!$resized} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
 
 # axil_clk
 # Its 135 registers sit beside the register port, so the tree builder serves.

@@ -857,6 +857,8 @@ Extraction at the slow corner reads more capacitance than the placement
 and global-route estimates. In run r07, 3,043 pins that the last repair had
 passed were over the 0.75 ns slew limit after extraction, most of them on
 long nets in the engine and on antenna diodes. ``repair_design`` therefore
-aims 40% below the slew limit and 20% below the capacitance limit. Hold is
+aims 20% below the slew limit and 10% below the capacitance limit. At 40%
+the repair at global route had not finished its first tenth of the nets
+after 28 minutes in run r09. Hold is
 repaired with a 0.05 ns margin over the SDC's 0.05 ns uncertainty at both
 corners.

@@ -70,9 +70,10 @@ set tap_distance 14
 set hold_margin 0.05
 # Extraction at the slow corner read 3,043 pins over the 0.75 ns slew limit in
 # run r07 that the estimates of the last repair had passed, so repair_design
-# aims below the limits by these percentages.
-set slew_margin 40
-set cap_margin 20
+# aims below the limits by these percentages. At 40% the global-route repair
+# had not finished its first tenth after 28 minutes.
+set slew_margin 20
+set cap_margin 10
 # Setup is repaired 0.5 ns past the base period, so that the B stepping's
 # 0.473 ns shorter period leaves few paths for its ECO (plan, section Repair
 # margins).

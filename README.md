@@ -13,10 +13,13 @@ with the sky130_fd_sc_hd cells and ten of the kit's SRAM macros, at
 
 The block is not signed off. Run r07 took it to GDS and through the whole
 sign-off run in both modes; every check that failed is in `signoff/pending`
-with its figure and cause. The RTL is frozen at commit 5bc3709. Two flow
-changes made since (a reworked clock tree, a4fbd77, and memory mapping
-ahead of synthesis, 578c120) have been judged at global routing and on the
-synthesized netlist respectively, and have not yet been routed.
+with its figure and cause. The RTL is frozen at commit 5bc3709, and the die
+outline of that freeze is now fixed in the flow settings. Run r09 took a
+fresh synthesis (arrays and ROMs mapped word by word) through placement and
+a clock tree designed by script, to global routing; it was not routed in
+detail. The fixes that its review found, the SRAM port registers beside
+their pins, and repair margins for extraction and the B stepping are
+committed and not yet routed.
 
 ## Targets and results
 
@@ -30,14 +33,14 @@ beside them; runs are recorded in `runs/`.
 | hold, every corner | not negative, 50 ps uncertainty | -0.011 ns at the slow corner (1 endpoint), -0.083 ns at the fast corner (9 scan inputs), the same in both modes | r07, whole sign-off run |
 | fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run | `signoff run --only bench`, 7a1a05c |
 | throughput | at most 46,820 cycles a symbol | 43,429 | testbench workload, 7a1a05c |
-| cell count | about 36,000 (plan), 72,000 in the limits | 136,815 synthesized at two lanes (132,870 without buffers and ties) | r05 and r07, synthesis of 33398ad |
+| cell count | about 36,000 (plan); 137,000 planned in the limits, the first synthesis at two lanes | 136,862 synthesized at two lanes; the size check passes | r09, synthesis of 578c120 |
 | clipper lanes | 4 planned, 2 to 4 accepted | 2, the width nearest the cell estimate | r01 |
-| outline | 2:1 at 45% starting utilization | die 3,836.6 x 1,929.4 um, core 3,816.2 x 1,906.7 um | r05, 33398ad |
+| outline | 2:1 at 45% starting utilization; die area 7.36 to 7.44 mm2 | die 3,836.6 x 1,929.4 um (7.40 mm2), core 3,816.2 x 1,906.7 um, fixed in the flow settings; r09's synthesis fills 44.95% of the core | r09, c864864 |
 | testbench | every run passes | 12 runs, 16 of 16 items | `signoff run --only bench`, 7a1a05c |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff run --only coverage`, 7a1a05c |
 | mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic | `signoff run --only mutants`, 7a1a05c |
-| clock insertion delay | at most 3.3 ns, slow corner | core_clk 10.92 ns, axil_clk 8.30 ns, routed and extracted; 5.48 ns on placement estimates with the tree of a4fbd77 | `scripts/clock_tree.sh`, r07 final; r08 tree stage |
-| clock skew | at most 0.7 ns over every sink | core_clk 5.45 ns, axil_clk 0.06 ns; stream port registers 1.1 to 1.4 ns before the core mean; 1.15 ns on placement estimates with the tree of a4fbd77 | `scripts/clock_tree.sh`, r07 final; r08 tree stage |
+| clock insertion delay | at most 3.3 ns, slow corner | core_clk 3.96 ns on placement estimates with the designed tree (r09 tree stage); 10.92 ns routed with the stock tree of r07; axil_clk 4.08 ns (r09) | `scripts/clock_tree.sh`, r09 tree stage; r07 final |
+| clock skew | at most 0.7 ns over every sink | core_clk 0.64 ns on placement estimates, SRAM pins inside it, stream port registers within 0.07 ns of the mean (r09 tree stage); 5.45 ns routed in r07 | `scripts/clock_tree.sh`, r09 tree stage; r07 final |
 | scan chains | eight, seven on core_clk and one on axil_clk | 7 x 1,629 flops on clk, 135 on axil_clk; every chain shifts | `scripts/scan_shift.sh`, r07 final netlist |
 | known outputs after reset | no control output unknown | all 16 outputs known after both reset lengths, 34 of 34 items, in the synthesized and the final netlist | `scripts/xcheck.sh`, r07 |
 | utilization | 45% at the floorplan | 47% after placement, 50% routed | r07 |

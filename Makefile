@@ -177,22 +177,34 @@ signoff-early: $(OUT)/synth/ace.v
 	signoff run signoff/ace.toml -j $(NUM_CORES) --early $(OUT)/synth/ace.v --out $(SIGNOFF_OUT)/early-synth
 
 # Sign-off of the final block: every check of the sign-off configuration in
-# both modes, then the project's own checks. Each runs even when one before it
-# fails, and the target fails if any did.
+# both modes, then the project's own checks, the hand-off views, and the B
+# stepping's ECO with its own sign-off and views. Each step runs even when one
+# before it fails; each failure is listed in the failed file, and the target
+# fails at the end if any did. The steps that call make stand on lines of
+# their own, since make -n runs such lines.
+FAILED := $(SIGNOFF_OUT)/failed
+
 signoff: $(FINAL)/ace.gds
-	status=0; \
-	signoff run signoff/ace.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ace || status=1; \
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(FAILED)
+	signoff run signoff/ace.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ace || echo ace >> $(FAILED)
 	signoff run signoff/ace.toml -j $(NUM_CORES) -D period=12.121 --only parasitics,slack \
-	  --out $(SIGNOFF_OUT)/ace-12.121 || status=1; \
-	NUM_CORES=$(NUM_CORES) VIEWS=$(VIEWS) scripts/clock_tree.sh || status=1; \
-	scripts/scan_shift.sh $(FINAL)/ace.v || status=1; \
-	scripts/xcheck.sh $(OUT)/synth/ace.v || status=1; \
-	scripts/xcheck.sh $(FINAL)/ace.v || status=1; \
+	  --out $(SIGNOFF_OUT)/ace-12.121 || echo ace-12.121 >> $(FAILED)
+	NUM_CORES=$(NUM_CORES) VIEWS=$(VIEWS) scripts/clock_tree.sh || echo clock_tree >> $(FAILED)
+	scripts/scan_shift.sh $(FINAL)/ace.v || echo scan_shift >> $(FAILED)
+	scripts/xcheck.sh $(OUT)/synth/ace.v || echo xcheck_synth >> $(FAILED)
+	scripts/xcheck.sh $(FINAL)/ace.v || echo xcheck_final >> $(FAILED)
 	env BUILD=$(OUT) PLACED=$(FINAL)/ace.odb openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
-	  scripts/check_floorplan.tcl || status=1; \
-	exit $$status
+	  scripts/check_floorplan.tcl || echo check_floorplan >> $(FAILED)
+	$(MAKE) --no-print-directory views HANDOFF_PARASITICS=$(abspath $(SIGNOFF_OUT))/ace/parasitics \
+	  || echo views >> $(FAILED)
+	$(MAKE) --no-print-directory signoff-eco || echo signoff-eco >> $(FAILED)
+	$(MAKE) --no-print-directory views REVISION=b HANDOFF_FINAL=$(ECO) HANDOFF_PERIOD=12.121 \
+	  || echo views-b >> $(FAILED)
+	@if [ -s $(FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
 
 clean:
 	rm -rf $(OUT)
 
 include flow/handoff.mk
+include eco/eco.mk

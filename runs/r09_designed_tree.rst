@@ -52,16 +52,30 @@ met3), slow corner with the SDC's derates:
      - 4.041 to 4.080
      - +0.67 / +0.05
      - 90
+   * - r09 global route (flow of 6cfc15e), estimates from the guides
+     - 3.455 / 3.874 / 4.239
+     - 0.783
+     - inside the registers' spread
+     - 4.079 to 4.126
+     - +0.55 / +0.05
+     - 9
 
-The stream port registers lie within 0.07 ns of the core mean. The tap
+The stream port registers lie within 0.07 ns of the core mean at the tree
+stage and within 0.08 ns at global route. Global routing had no overflow
+(32.2% of the resources, 8.93 m of wire before repair). Its repair, 20%
+under the slew limit, fixed 4,802 slew misses with 4,489 resized cells and
+755 buffers. Setup repair at its 0.5 ns margin found 4 endpoints (3 cells
+resized, 5 buffers), and the antenna repair inserted 11,864 diodes. The tap
 trim resized one tap (``clk_tap_buffer_7_1``, 0.178 ns early). The
 ``axil_clk`` balance took three ``clkdlybuf4s50_2`` of 0.86 to 1.09 ns each
-and stopped 0.32 ns past the core mean.
+and stopped 0.32 ns past the core mean, 0.23 ns at global route.
 
-Against the targets, skew passes on estimates and insertion does not
-(3.96 against 3.3 ns). Measured on the same placement with the typical
-Liberty, 7,546 of 11,503 register clock pins of this tree are over the
-150 ps slew limit of the ``clocks`` check.
+Against the targets, at the tree stage skew passes on estimates and
+insertion does not (3.96 against 3.3 ns). At global route the skew grows to
+0.78 ns, since the guides take the trunk and the sub-taps beyond the macro
+rows around the macros, which the placement estimates cross. Measured on
+the same placement with the typical Liberty, 7,546 of 11,503 register clock
+pins of this tree are over the 150 ps slew limit of the ``clocks`` check.
 
 Diagnosis and fixes
 -------------------
@@ -104,3 +118,10 @@ Not run
 
 Detailed routing, extraction, sign-off and the own checks after the tree
 stage.
+
+.. figure:: r09_clock_tree.png
+
+   The tree of the tree stage over the floorplan (``scripts/tree_picture.tcl``
+   on its database): root, trunk and H-tree in red, taps and their nets in
+   orange, sub-taps and their nets in green, leaves as blue dots; the macros
+   in grey.

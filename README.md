@@ -81,6 +81,8 @@ and `make signoff` runs them after it on the final database and netlists.
 | `scripts/scan_shift.sh` | traces the eight chains and shifts a pattern through each in Verilator |
 | `scripts/xcheck.sh` | four-state simulation in Icarus: no handshake output or `scan_out` is unknown after reset, and a STATUS read completes |
 | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, chains and routing layers of a placed or routed database |
+| `scripts/check_views.sh` | reads the hand-off views back: LEF and each Liberty model, both netlists linked, every loaded net annotated from each SPEF, each mode's SDC |
+| `scripts/eco_share.tcl` | the share of standard cells that the B stepping's ECO resized, added, removed or moved against the base (fill, decap and taps left out), at most 3% |
 
 ## Test command
 
@@ -96,9 +98,14 @@ which installs what it needs first.
 
 `make signoff` rebuilds the block to GDS (`make final`), runs the whole
 `signoff run signoff/ace.toml` in both modes, the slack at the B stepping's
-12.121 ns (`-D period=12.121 --only parasitics,slack`), and the own checks
-above. It takes hours and runs outside CI. `make picture` draws the final
-layout.
+12.121 ns (`-D period=12.121 --only parasitics,slack`), the own checks
+above and the hand-off views (`make views`), then the B stepping: the
+timing ECO on the routed base (`make eco`), its sign-off
+(`signoff/ace_eco.toml`, named `ace-eco`) with the instance share, and its
+views. It takes hours and runs outside CI. `make picture` draws the final
+layout. A CI rehearsal on a clean clone with an empty HOME took 1,077 s at
+commit c864864, the bench group running beside the flow at `nproc - 5`
+jobs.
 
 ## Tools
 
@@ -108,7 +115,8 @@ layout.
 | Verilator | the testbench, through `signoff`, and the scan shift simulation |
 | Icarus Verilog | the four-state reset simulation |
 | Yosys with read_slang, OpenROAD-flow-scripts | synthesis |
-| OpenROAD | floorplan, power grid, scan stitching, placement, clock trees, routing, timing repair, the clock tree check |
+| OpenROAD | floorplan, power grid, scan stitching, placement, clock trees, routing, timing repair, the ECO, the hand-off views, the clock tree and view checks |
+| ImageMagick | the clock tree picture (`scripts/tree_picture.tcl` writes its drawing commands) |
 | KLayout | GDS streaming from the final DEF |
 | Python 3 with NumPy, pytest | the reference model, the vector generator and the chain tracer |
 | sky130A PDK | sky130_fd_sc_hd cells and sky130_sram_macros |
@@ -117,13 +125,14 @@ layout.
 
 | folder | contents |
 | --- | --- |
-| `doc/` | specification (`plan.rst`), interface, design review |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact Python model, its tests, the PAPR study and the vector generator |
 | `tests/cases/` | generated vectors; `tests/models/` the SRAM simulation models |
 | `constraints/` | SDC per mode |
-| `flow/` | synthesis settings and the Tcl stages |
+| `flow/` | synthesis settings, the Tcl stages and the hand-off views |
+| `eco/` | the B stepping's timing ECO round and its make rules |
 | `scripts/` | the own checks and the table generator |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run records |

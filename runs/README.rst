@@ -85,6 +85,24 @@ Runs
      - 0 (32.94% of the routing resources used)
      - not run
      - 50% utilization after global-route repair
+   * - r09 (designed clock tree)
+     - c864864 to placement, 3a1f7ba tree, 6cfc15e global route
+     - global route
+     - +0.67 after the tree, +0.55 after global-route repair (0.5 ns margin)
+     - not recorded
+     - +0.05 after the tree and after global-route repair
+     - 0 (32.2% of the routing resources used)
+     - not run
+     - 50% utilization after global-route repair
+   * - r07-e1 (ECO round tried)
+     - a0af931, on r07's final database at 12.121 ns
+     - detailed route of the round; stopped in its second antenna round
+     - -1.272 before; -0.424 by the resizer's estimate after repair
+     - -28.72 before
+     - -0.083 before, +0.051 by the estimate after
+     - not run
+     - 0 after the round's first detailed route
+     - 0.52% of cells touched before the diodes
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::

@@ -103,6 +103,45 @@ placement, in a scratch build:
 The scratch builds have no ``axil_clk`` tree, so its 135 registers are
 among the 171 pins. Both lines are without the trim.
 
+The fixed tree, to global route
+-------------------------------
+
+The tree of commit 7188ccd and the flow of commit 423f10e (repair margins
+included) ran by hand on this run's placement, ``openroad -threads 4`` for
+the tree stage and 6 for the global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - core_clk min / mean / max (ns)
+     - Skew (ns)
+     - axil_clk (ns)
+     - Setup / hold (ns)
+     - Hold buffers
+   * - tree stage
+     - 3.366 / 3.837 / 4.061
+     - 0.695
+     - 3.855 to 3.894
+     - +0.75 / +0.05
+     - 103
+   * - global route, estimates from the guides
+     - 3.398 / 3.945 / 4.243
+     - 0.846
+     - 3.997 to 4.047
+     - +0.47 / +0.05
+     - 40
+
+The ``axil_clk`` balance, now in ``clkbuf_4`` steps of 0.20 ns, ends
+0.04 ns past the core mean at the tree stage and 0.08 ns at global route.
+The stream port registers lie within 0.06 ns of the mean. Global routing
+had no overflow (32.4% of the resources). The stage's own last report read
+-1.01 ns of setup, on wires estimated before the last antenna repair had
+rerouted its nets; the saved database with its guides reads +0.47 ns and
+no negative slack. The spread grows from the tree stage to global route in
+both trees (0.64 to 0.78 ns, and 0.70 to 0.85 ns), since the guides take the
+trunk and the sub-taps beyond the macro rows around the macros.
+
 Failed attempts
 ---------------
 
@@ -116,8 +155,10 @@ Failed attempts
 Not run
 -------
 
-Detailed routing, extraction, sign-off and the own checks after the tree
-stage.
+Detailed routing, extraction, the sign-off run, and the own checks other
+than ``scripts/clock_tree.sh``, on either tree. The typical-corner clock
+slew of the fixed tree was measured at the tree stage without ``axil_clk``'s
+tree, not after global route.
 
 .. figure:: r09_clock_tree.png
 

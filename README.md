@@ -39,8 +39,8 @@ beside them; runs are recorded in `runs/`.
 | testbench | every run passes | 12 runs, 16 of 16 items | `signoff run --only bench`, 7a1a05c |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff run --only coverage`, 7a1a05c |
 | mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic | `signoff run --only mutants`, 7a1a05c |
-| clock insertion delay | at most 3.3 ns, slow corner | core_clk 3.96 ns on placement estimates with the designed tree (r09 tree stage); 10.92 ns routed with the stock tree of r07; axil_clk 4.08 ns (r09) | `scripts/clock_tree.sh`, r09 tree stage; r07 final |
-| clock skew | at most 0.7 ns over every sink | core_clk 0.64 ns on placement estimates, SRAM pins inside it, stream port registers within 0.07 ns of the mean (r09 tree stage); 5.45 ns routed in r07 | `scripts/clock_tree.sh`, r09 tree stage; r07 final |
+| clock insertion delay | at most 3.3 ns, slow corner | core_clk 4.24 ns at global route with the designed tree (3.96 ns at its tree stage); 10.92 ns routed with the stock tree of r07; axil_clk 4.05 ns balanced to the core mean | `scripts/clock_tree.sh`, r09 and its fixed tree (7188ccd) at global route; r07 final |
+| clock skew | at most 0.7 ns over every sink | core_clk 0.85 ns at global route with the tree of 7188ccd (0.70 ns at its tree stage), 0.78 ns with r09's first tree; SRAM pins inside the spread; stream port registers within 0.06 ns of the mean; 5.45 ns routed in r07 | `scripts/clock_tree.sh`, r09 at global route; r07 final |
 | scan chains | eight, seven on core_clk and one on axil_clk | 7 x 1,629 flops on clk, 135 on axil_clk; every chain shifts | `scripts/scan_shift.sh`, r07 final netlist |
 | known outputs after reset | no control output unknown | all 16 outputs known after both reset lengths, 34 of 34 items, in the synthesized and the final netlist | `scripts/xcheck.sh`, r07 |
 | utilization | 45% at the floorplan | 47% after placement, 50% routed | r07 |

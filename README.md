@@ -19,7 +19,11 @@ fresh synthesis (arrays and ROMs mapped word by word) through placement and
 a clock tree designed by script, to global routing; it was not routed in
 detail. The fixes that its review found, the SRAM port registers beside
 their pins, and repair margins for extraction and the B stepping are
-committed and not yet routed.
+committed and not yet routed. The B stepping's timing ECO is a scripted
+stage (`make eco`); its one try, on r07's database, was cut off in its
+antenna repair (`runs/r07e1_eco_trial.rst`). The hand-off views (`make
+views`) are built and read back by `scripts/check_views.sh`, and
+`doc/integration.rst` holds the notes for the chip team.
 
 ## Targets and results
 
@@ -29,7 +33,7 @@ beside them; runs are recorded in `runs/`.
 | target | specification | measured | from |
 | --- | --- | --- | --- |
 | core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | -0.799 ns routed and extracted, 54 endpoints, from 2.7 ns of clock skew between engine and store registers; -0.07 ns after global-route repair with estimated wires; +0.12 ns at global route with the reworked tree of a4fbd77 (r08, not routed) | r07, 513d285, whole sign-off run |
-| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | -1.272 ns routed and extracted, slow corner, 110 endpoints, the same paths as above; no ECO run yet | r07, `signoff run -D period=12.121 --only parasitics,slack` |
+| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | -1.272 ns routed and extracted, slow corner, 110 endpoints on r07's base; one ECO round on that base brought the resizer's estimate to -0.424 ns touching 0.52% of cells, then stopped in its antenna repair | r07, `signoff run -D period=12.121 --only parasitics,slack`; r07-e1 |
 | hold, every corner | not negative, 50 ps uncertainty | -0.011 ns at the slow corner (1 endpoint), -0.083 ns at the fast corner (9 scan inputs), the same in both modes | r07, whole sign-off run |
 | fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run | `signoff run --only bench`, 7a1a05c |
 | throughput | at most 46,820 cycles a symbol | 43,429 | testbench workload, 7a1a05c |
@@ -56,7 +60,8 @@ mutants, placement, crossings, parasitics, corners, power, lvs, macros,
 exceptions, constrained, sdc and ir passed; size, rtl, slack, electrical and
 antenna stand open on the pending list; clocks failed (8,282 clock pins over
 150 ps at typical, port registers up to 2.61 ns from the core mean) and is
-now listed too. routing (6 of 6), drc (3 of 3, 95 minutes) and goals passed; levels, faults and record were not applicable (record wrote 15 figures to `runs/signoff.csv`). The verdict was SIGNOFF FAIL, on clocks alone. The run at 12.121 ns
+now listed too. Against the locked limits of today, which plan 137,000
+cells, size passes on r09's synthesis. routing (6 of 6), drc (3 of 3, 95 minutes) and goals passed; levels, faults and record were not applicable (record wrote 15 figures to `runs/signoff.csv`). The verdict was SIGNOFF FAIL, on clocks alone. The run at 12.121 ns
 failed slack by 1.272 ns. The own checks on r07's final database: the clock
 tree check fails (core_clk 5.47 to 10.92 ns, skew 5.45 ns), the scan shift
 passes on all eight chains, the four-state check passes (34 of 34) on the

@@ -148,6 +148,12 @@ Failed attempts
 - The first global-route run stopped at its end with ``invalid command name
   "ng"``: its script was edited in the checkout while the stage ran. Stages
   run by hand now read a copy of the flow.
+- Sizing the leaves and sub-taps by their count (``clkbuf_2`` to
+  ``clkbuf_8``, ``sdlclkp_1`` to ``sdlclkp_4``, ``clkinv_4`` to
+  ``clkinv_16``), to slow the light ones, widened the spread at the tree
+  stage in a scratch build: 3.013 to 3.908 ns on met3 (skew 0.895 ns), with
+  411 register pins over 150 ps at typical. The smaller sub-taps lightened
+  their taps, which then ran earlier. It was dropped.
 - With ``repair_design`` 40% under the slew limit, the repair at global
   route had not finished its first tenth of the nets after 28 minutes, and
   the run was stopped. The margin is now 20%.

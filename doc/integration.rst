@@ -511,3 +511,17 @@ moved. Its views are built from the ECO database:
 The port budgets at 12.121 ns are in the table above. The base revision's
 r07 database fails setup at that period by 1.272 ns on 110 endpoints
 (sign-off run at 12.121 ns), on the same paths as at 12.594 ns.
+
+Limits of the views
+-------------------
+
+The timing models cover the functional mode only, with no arcs for
+``test_mode``, ``scan_en`` or ``scan_in``, scalar input constraints, and the
+SDC's derates built in. The SDC's port budgets count from a register clock
+pin of the block's own netlist, so they suit that netlist and not a top
+that uses the model. The abstract blocks met5 over the whole outline and
+carries no partial-metal antenna values. Each supply strap end has two
+overlapping pin shapes in the database (2.0 and 1.6 um long on met5, 2.0
+and 0.3 um on met4). SPEF extracted by the views' own fallback uses the
+platform's via resistances, which lie far below the sign-off's for via3
+and via4, so the sign-off run's SPEF should be handed off.

@@ -71,3 +71,17 @@ What it shows
 - The setup repair alone leaves r07's skew-limited paths failing, so the
   B stepping needs a base whose tree is balanced (run r09 on) and the
   0.5 ns repair margin of the base flow.
+
+Weaknesses of the scripts, not yet tried
+----------------------------------------
+
+- ``signoff/ace_eco.toml`` includes the except list that
+  ``scripts/eco_share.tcl`` writes into the build folder, so
+  ``signoff validate`` fails on it until ``make signoff-eco`` has run.
+- Whether the frozen check matches except names that hold ``[...]`` as
+  plain names or as patterns has not been tried on a real ECO.
+- The round stops its antenna repair once no more nets fail than in the
+  base, where the base flow repeats up to three times while any fails.
+- A full ``global_route`` ahead of ``-start_incremental`` might give the
+  incremental route the usage of the routed nets and shorten the first
+  detailed-route pass; it has not been tried.

@@ -132,6 +132,11 @@ the tree stage and 6 for the global route:
      - +0.47 / +0.05
      - 40
 
+At global route, with the typical Liberty and the guides' estimates, 164 of
+11,503 register clock pins of this tree are over the 150 ps slew limit
+(worst 169 ps, ``u_projector/correction[0][23]``), against 7,546 for the
+first tree at its tree stage.
+
 The ``axil_clk`` balance, now in ``clkbuf_4`` steps of 0.20 ns, ends
 0.04 ns past the core mean at the tree stage and 0.08 ns at global route.
 The stream port registers lie within 0.06 ns of the mean. Global routing
@@ -162,9 +167,7 @@ Not run
 -------
 
 Detailed routing, extraction, the sign-off run, and the own checks other
-than ``scripts/clock_tree.sh``, on either tree. The typical-corner clock
-slew of the fixed tree was measured at the tree stage without ``axil_clk``'s
-tree, not after global route.
+than ``scripts/clock_tree.sh``, on either tree.
 
 .. figure:: r09_clock_tree.png
 

@@ -137,3 +137,10 @@ routing of r07: the same checks as above, all passing, with the floorplan
 check at 82 passed, 0 failed on each. 578c120 is the first with the
 synthesis that maps arrays and ROMs ahead of synth, so its flow through
 detailed placement ran on that netlist.
+
+With the bench group at ``nproc - 5`` jobs beside the four-thread flow,
+rehearsals on clean clones with an empty HOME passed on commit c864864 in
+1,077 s and on commit a0af931 in 1,140 s, the latter beside two layout runs
+on the same machine: lock, design, bench (16 of 16), coverage, mutants, the
+flow through detailed placement with the SRAM port registers beside their
+pins, the early sign-off and the floorplan check (82 passed, 0 failed).

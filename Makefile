@@ -30,7 +30,7 @@ STAMP := flow/stamp.sh
 COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc $(OUT)/views/done
 
 .PHONY: all sram-views synth floorplan pdn scan global_place stitch detail_place place cts global_route \
-        detail_route final picture reports congestion signoff ci \
+        detail_route final picture reports congestion signoff signoff-base signoff-b ci \
         ci-bench ci-flow ci-early ci-floorplan signoff-early clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
@@ -184,24 +184,34 @@ signoff-early: $(OUT)/synth/ace.v
 # their own, since make -n runs such lines.
 FAILED := $(SIGNOFF_OUT)/failed
 
-signoff: $(FINAL)/ace.gds
-	mkdir -p $(SIGNOFF_OUT)
-	rm -f $(FAILED)
-	signoff run signoff/ace.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ace || echo ace >> $(FAILED)
-	signoff run signoff/ace.toml -j $(NUM_CORES) -D period=12.121 --only parasitics,slack \
-	  --out $(SIGNOFF_OUT)/ace-12.121 || echo ace-12.121 >> $(FAILED)
-	NUM_CORES=$(NUM_CORES) VIEWS=$(VIEWS) scripts/clock_tree.sh || echo clock_tree >> $(FAILED)
-	scripts/scan_shift.sh $(FINAL)/ace.v || echo scan_shift >> $(FAILED)
-	scripts/xcheck.sh $(OUT)/synth/ace.v || echo xcheck_synth >> $(FAILED)
-	scripts/xcheck.sh $(FINAL)/ace.v || echo xcheck_final >> $(FAILED)
-	env BUILD=$(OUT) PLACED=$(FINAL)/ace.odb openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
-	  scripts/check_floorplan.tcl || echo check_floorplan >> $(FAILED)
-	$(MAKE) --no-print-directory views HANDOFF_PARASITICS=$(abspath $(SIGNOFF_OUT))/ace/parasitics \
-	  || echo views >> $(FAILED)
-	$(MAKE) --no-print-directory signoff-eco || echo signoff-eco >> $(FAILED)
-	$(MAKE) --no-print-directory views REVISION=b HANDOFF_FINAL=$(ECO) HANDOFF_PERIOD=12.121 \
-	  || echo views-b >> $(FAILED)
+# Both revisions: the base checks, and the ECO with its own checks. With
+# make -j2 they run side by side once the base is final; the ECO extracts its
+# own parasitics, so it does not wait for the base sign-off.
+signoff: signoff-base signoff-b
+	@cat $(SIGNOFF_OUT)/failed-base $(SIGNOFF_OUT)/failed-b > $(FAILED)
 	@if [ -s $(FAILED) ]; then echo "failed: $$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
+
+signoff-base: $(FINAL)/ace.gds
+	mkdir -p $(SIGNOFF_OUT)
+	: > $(SIGNOFF_OUT)/failed-base
+	signoff run signoff/ace.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ace || echo ace >> $(SIGNOFF_OUT)/failed-base
+	signoff run signoff/ace.toml -j $(NUM_CORES) -D period=12.121 --only parasitics,slack \
+	  --out $(SIGNOFF_OUT)/ace-12.121 || echo ace-12.121 >> $(SIGNOFF_OUT)/failed-base
+	NUM_CORES=$(NUM_CORES) VIEWS=$(VIEWS) scripts/clock_tree.sh || echo clock_tree >> $(SIGNOFF_OUT)/failed-base
+	scripts/scan_shift.sh $(FINAL)/ace.v || echo scan_shift >> $(SIGNOFF_OUT)/failed-base
+	scripts/xcheck.sh $(OUT)/synth/ace.v || echo xcheck_synth >> $(SIGNOFF_OUT)/failed-base
+	scripts/xcheck.sh $(FINAL)/ace.v || echo xcheck_final >> $(SIGNOFF_OUT)/failed-base
+	env BUILD=$(OUT) PLACED=$(FINAL)/ace.odb openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	  scripts/check_floorplan.tcl || echo check_floorplan >> $(SIGNOFF_OUT)/failed-base
+	$(MAKE) --no-print-directory views HANDOFF_PARASITICS=$(abspath $(SIGNOFF_OUT))/ace/parasitics \
+	  || echo views >> $(SIGNOFF_OUT)/failed-base
+
+signoff-b: $(FINAL)/ace.gds
+	mkdir -p $(SIGNOFF_OUT)
+	: > $(SIGNOFF_OUT)/failed-b
+	$(MAKE) --no-print-directory signoff-eco || echo signoff-eco >> $(SIGNOFF_OUT)/failed-b
+	$(MAKE) --no-print-directory views REVISION=b HANDOFF_FINAL=$(ECO) HANDOFF_PERIOD=12.121 \
+	  || echo views-b >> $(SIGNOFF_OUT)/failed-b
 
 clean:
 	rm -rf $(OUT)

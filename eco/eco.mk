@@ -7,31 +7,27 @@ ECO_LAST := $(ECO)/eco_$(ECO_ROUNDS).odb
 
 .PHONY: eco signoff-eco
 
-# The first round reads sign-off's extraction of the base where the report of
-# that run names this very database, and else extracts its own.
-BASE_SIGNOFF := $(SIGNOFF_OUT)/ace
-base_spef = $(shell python3 -c 'import hashlib, json, sys; report, odb, key = sys.argv[1:]; \
-  inputs = json.load(open(report))["inputs"]; \
-  sys.exit(inputs.get(key) != hashlib.sha256(open(odb, "rb").read()).hexdigest())' \
-  $(BASE_SIGNOFF)/report.json $(FINAL)/ace.odb $(patsubst $(ROOT)/%,%,$(FINAL)/ace.odb) 2>/dev/null \
-  && echo $(abspath $(BASE_SIGNOFF))/parasitics)
+# Each round extracts its own parasitics at both corners, from the database it
+# reads, so the ECO does not wait for the base sign-off and its stamp does not
+# change when that sign-off lands.
+ECO_CORES ?= $(ROUTE_CORES)
 
 # $(call eco_round,ROUND,INPUT,TARGET,SPEF_SLOW,SPEF_FAST)
 define eco_round
 $(ECO)/stamps/eco_$(1).sha: $(3) FORCE
-	@$$(STAMP) $$@ eco/eco.tcl $(COMMON) $(2) -- PERIOD=$(ECO_PERIOD) NUM_CORES=$(ROUTE_CORES) SPEF=$(4)
+	@$$(STAMP) $$@ eco/eco.tcl $(COMMON) $(2) -- PERIOD=$(ECO_PERIOD) NUM_CORES=$(ECO_CORES) SPEF=$(4)
 
 $(ECO)/eco_$(1).odb: $(ECO)/stamps/eco_$(1).sha
 	mkdir -p $(ECO)/logs $(ECO)/reports
 	env BUILD=$(ECO) VIEWS=$(VIEWS) PERIOD=$(ECO_PERIOD) STAGE_IN=$(2) STAGE_OUT=$$@ \
 	  SPEF_SLOW=$(4) SPEF_FAST=$(5) \
-	  openroad -exit -no_init -no_splash -threads $(ROUTE_CORES) eco/eco.tcl \
+	  openroad -exit -no_init -no_splash -threads $(ECO_CORES) eco/eco.tcl \
 	  2>&1 | tee $(ECO)/logs/eco_$(1).log > /dev/null \
 	  || { tail -30 $(ECO)/logs/eco_$(1).log; exit 1; }
 	test -f $$@
 endef
 
-$(eval $(call eco_round,1,$(FINAL)/ace.odb,$(FINAL)/ace.gds,$$(if $$(base_spef),$$(base_spef)/ss_100C_1v60.spef),$$(if $$(base_spef),$$(base_spef)/ff_n40C_1v95.spef)))
+$(eval $(call eco_round,1,$(FINAL)/ace.odb,$(FINAL)/ace.gds,,))
 $(foreach round,$(shell seq 2 $(ECO_ROUNDS)),$(eval $(call eco_round,$(round),$(ECO)/eco_$(shell expr $(round) - 1).odb,$(ECO)/eco_$(shell expr $(round) - 1).odb,$(ECO)/eco_$(shell expr $(round) - 1).spef,$(ECO)/eco_$(shell expr $(round) - 1).spef)))
 
 # final database, DEF, netlist and GDS of the last round, by the flow's own final stage

@@ -107,7 +107,11 @@ which installs what it needs first.
 above and the hand-off views (`make views`), then the B stepping: the
 timing ECO on the routed base (`make eco`), its sign-off
 (`signoff/ace_eco.toml`, named `ace-eco`) with the instance share, and its
-views. It takes hours and runs outside CI. `make picture` draws the final
+views. It takes hours and runs outside CI. With `make -j2 signoff` the
+base's checks (`signoff-base`) and the B stepping (`signoff-b`) run side by
+side once the base is final; `NUM_CORES` sets the threads of each stage and
+sign-off run, `ROUTE_CORES` those of detailed routing and `ECO_CORES` those
+of the ECO round, and results repeat only at the same counts. `make picture` draws the final
 layout. A CI rehearsal on a clean clone with an empty HOME took 1,077 s at
 commit c864864, the bench group running beside the flow at `nproc - 5`
 jobs.

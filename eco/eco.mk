@@ -7,15 +7,23 @@ ECO_LAST := $(ECO)/eco_$(ECO_ROUNDS).odb
 
 .PHONY: eco signoff-eco
 
-# Each round extracts its own parasitics at both corners, from the database it
-# reads, so the ECO does not wait for the base sign-off and its stamp does not
-# change when that sign-off lands.
+# The first round reads the base's parasitics from sign-off's own extraction
+# (signoff run --only parasitics, in a folder of its own), so that its slack
+# is sign-off's: on r07's database the flow's OpenRCX rules read setup 0.32 ns
+# better than sign-off did. That run does not wait for the whole base
+# sign-off, beside which it can run. Later rounds read their own extraction.
 ECO_CORES ?= $(ROUTE_CORES)
+ECO_PARASITICS := $(abspath $(SIGNOFF_OUT))/ace-parasitics
 
-# $(call eco_round,ROUND,INPUT,TARGET,SPEF_SLOW,SPEF_FAST)
+$(ECO_PARASITICS)/report.json: $(FINAL)/ace.gds
+	signoff run signoff/ace.toml -j $(ECO_CORES) --only parasitics --out $(ECO_PARASITICS)
+	test -f $(ECO_PARASITICS)/parasitics/ss_100C_1v60.spef
+	test -f $(ECO_PARASITICS)/parasitics/ff_n40C_1v95.spef
+
+# $(call eco_round,ROUND,INPUT,TARGET,SPEF_SLOW,SPEF_FAST,STAMPED)
 define eco_round
 $(ECO)/stamps/eco_$(1).sha: $(3) FORCE
-	@$$(STAMP) $$@ eco/eco.tcl $(COMMON) $(2) -- PERIOD=$(ECO_PERIOD) NUM_CORES=$(ECO_CORES) SPEF=$(4)
+	@$$(STAMP) $$@ eco/eco.tcl $(COMMON) $(2) $(6) -- PERIOD=$(ECO_PERIOD) NUM_CORES=$(ECO_CORES) SPEF=$(4)
 
 $(ECO)/eco_$(1).odb: $(ECO)/stamps/eco_$(1).sha
 	mkdir -p $(ECO)/logs $(ECO)/reports
@@ -27,7 +35,7 @@ $(ECO)/eco_$(1).odb: $(ECO)/stamps/eco_$(1).sha
 	test -f $$@
 endef
 
-$(eval $(call eco_round,1,$(FINAL)/ace.odb,$(FINAL)/ace.gds,,))
+$(eval $(call eco_round,1,$(FINAL)/ace.odb,$(FINAL)/ace.gds $(ECO_PARASITICS)/report.json,$(ECO_PARASITICS)/parasitics/ss_100C_1v60.spef,$(ECO_PARASITICS)/parasitics/ff_n40C_1v95.spef,$(ECO_PARASITICS)/report.json))
 $(foreach round,$(shell seq 2 $(ECO_ROUNDS)),$(eval $(call eco_round,$(round),$(ECO)/eco_$(shell expr $(round) - 1).odb,$(ECO)/eco_$(shell expr $(round) - 1).odb,$(ECO)/eco_$(shell expr $(round) - 1).spef,$(ECO)/eco_$(shell expr $(round) - 1).spef)))
 
 # final database, DEF, netlist and GDS of the last round, by the flow's own final stage

@@ -89,7 +89,8 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 step_time load $start
 
-# parasitics of each corner, from sign-off where it has extracted this database
+# parasitics of each corner: sign-off's extraction of the base for the first round,
+# the previous round's own extraction after it
 set start [clock seconds]
 if {[info exists ::env(SPEF_SLOW)] && $::env(SPEF_SLOW) ne ""} {
   read_spef -corner slow $::env(SPEF_SLOW)

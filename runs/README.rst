@@ -103,6 +103,15 @@ Runs
      - not run
      - 0 after the round's first detailed route
      - 0.52% of cells touched before the diodes
+   * - r07-e2 (ECO round on its own extraction)
+     - 9321dbb, on r07's final database at 12.121 ns
+     - detailed route of the round: stopped by DRT-1010 (non-orthogonal met4 wires at SRAM pins)
+     - -0.952 before, by the flow's own extraction
+     - -14.83 before
+     - -0.085 before
+     - not run
+     - not run
+     - 0.4% of cells touched
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::
@@ -144,3 +153,9 @@ rehearsals on clean clones with an empty HOME passed on commit c864864 in
 on the same machine: lock, design, bench (16 of 16), coverage, mutants, the
 flow through detailed placement with the SRAM port registers beside their
 pins, the early sign-off and the floorplan check (82 passed, 0 failed).
+
+A rehearsal of ``.ci/run`` on a clean clone of commit ca93d64 with an empty
+HOME passed in 1,654 s, held to six cores (``taskset -c 9-14``, so the bench
+group ran at four jobs) beside run r10's global route and the ECO trial
+r07-e2: lock, design, bench, coverage, mutants, the flow through detailed
+placement, the early sign-off and the floorplan check (82 passed, 0 failed).

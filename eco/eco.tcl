@@ -76,6 +76,67 @@ proc net_pins {} {
   return $pins
 }
 
+# Antenna misses at macro input pins, read from a check_antennas report: a
+# list of {pin net} for each violated pin whose cell is a macro.
+proc macro_antenna_pins {file} {
+  set block [ord::get_db_block]
+  set found {}
+  set pin ""
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> name master]} {
+      set pin $name
+      set is_macro [[[ord::get_db] findMaster $master] isBlock]
+    } elseif {$pin ne "" && $is_macro && [string match {*(VIOLATED)*} $line]} {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 71 "antenna report names pin $pin, whose cell is not in the database"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [lsearch -exact $found $iterm] >= 0} {
+        continue
+      }
+      lappend found $iterm
+    }
+  }
+  close $channel
+  return $found
+}
+
+# A buffer beside each such pin, a little outside the macro's edge, so that
+# the long wire ends at a standard cell's gate and the pin's own net is short.
+proc buffer_macro_pins {iterms prefix} {
+  set count 0
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    lassign [$iterm getAvgXY] ok x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    if {$y < ([$box yMin] + [$box yMax]) / 2} {
+      set y [expr {[$box yMin] - 6 * $dbu}]
+    } else {
+      set y [expr {[$box yMax] + 6 * $dbu}]
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin {}
+    foreach candidate [get_pins -of_objects [get_cells -quiet [$inst getName]]] {
+      if {[get_full_name $candidate] eq $name} {
+        set pin $candidate
+      }
+    }
+    if {$pin eq {}} {
+      utl::error FLW 72 "pin $name is not in the timing graph"
+    }
+    puts "antenna buffer at $name ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) on net [[$iterm getNet] getName]"
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pin \
+      -buffer_name ${prefix}_antenna_buffer_$count -net_name ${prefix}_antenna_net_$count \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr count
+  }
+  return $count
+}
+
 set start [clock seconds]
 read_db $::env(STAGE_IN)
 read_timing_views
@@ -111,7 +172,7 @@ step_time report_before $start
 
 # Antenna violations that the base already had, which repair left
 set start [clock seconds]
-set base_antennas [check_antennas]
+set base_antennas [check_antennas -report_file $reports/${round}_base_antennas.txt]
 step_time check_antennas $start
 
 set start [clock seconds]
@@ -133,6 +194,13 @@ step_time repair_setup $start
 set start [clock seconds]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
 step_time repair_hold $start
+
+# The base's antenna misses at macro inputs, which its diodes did not clear:
+# a buffer beside each such pin takes the long wire on a standard cell's gate.
+set start [clock seconds]
+set antenna_buffers [buffer_macro_pins [macro_antenna_pins $reports/${round}_base_antennas.txt] $round]
+puts "$round: $antenna_buffers buffers at macro pins against antenna misses"
+step_time antenna_buffers $start
 
 # Cells that repair left alone are locked, so that legalizing moves only the
 # new and resized ones.

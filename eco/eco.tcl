@@ -266,10 +266,12 @@ detailed_route {*}$route_args
 step_time detailed_route $start
 
 # Rerouted nets can break antenna rules again. Repair stops once no more nets
-# fail than in the base, whose few misses repair had already failed to clear.
+# fail than in the base, less those buffered at macro pins: the base's other
+# misses are ones that its own diode rounds had failed to clear.
 set start [clock seconds]
 set rounds 0
-while {[check_antennas] > $base_antennas && $rounds < 3} {
+set antenna_target [expr {max(0, $base_antennas - $antenna_buffers)}]
+while {[check_antennas] > $antenna_target && $rounds < 3} {
   repair_antennas
   detailed_route {*}$route_args
   incr rounds

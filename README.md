@@ -9,21 +9,24 @@ in. It is one flat level, `ace`, in SystemVerilog, taken to GDS in sky130
 with the sky130_fd_sc_hd cells and ten of the kit's SRAM macros, at
 79.4 MHz in the base revision and 82.5 MHz in the B stepping.
 
-![Routed layout, run r07: store, grid and accumulator macros in two rows, logic in the band](runs/r07_routed.png)
+![Routed layout, run r10: store, grid and accumulator macros in two rows, logic in the band](runs/r10_routed.png)
 
-The block is not signed off. Run r07 took it to GDS and through the whole
-sign-off run in both modes; every check that failed is in `signoff/pending`
-with its figure and cause. The RTL is frozen at commit 5bc3709, and the die
-outline of that freeze is now fixed in the flow settings. Run r09 took a
-fresh synthesis (arrays and ROMs mapped word by word) through placement and
-a clock tree designed by script, to global routing; it was not routed in
-detail. The fixes that its review found, the SRAM port registers beside
-their pins, and repair margins for extraction and the B stepping are
-committed and not yet routed. The B stepping's timing ECO is a scripted
-stage (`make eco`); its one try, on r07's database, was cut off in its
-antenna repair (`runs/r07e1_eco_trial.rst`). The hand-off views (`make
-views`) are built and read back by `scripts/check_views.sh`, and
-`doc/integration.rst` holds the notes for the chip team.
+The block is not signed off. Run r10 (`runs/r10_clean_signoff.rst`) built
+both revisions from a clean checkout of commit 9321dbb with `make -j2
+signoff`: synthesis to GDS in 2 h 42 min, the whole sign-off of the base in
+both modes, and the B stepping's ECO round with its own sign-off. The base
+meets setup and hold at every corner in both modes (+0.675 ns setup at the
+slow corner, +0.026 ns hold at the fast one), passes the clocks check with
+the clock tree designed by script, and passes DRC, LVS, routing, IR drop and
+the function checks. Its sign-off verdict was SIGNOFF FAIL: three rows of
+the pending list had nothing left under them (rtl, slack and clocks, now
+removed) and the recorded figures had moved since r07 (record). Open are
+one antenna net into an SRAM address pin (0.8% over) and 236 pins over the
+slew limit, 196 of them tap and sub-tap nets of the clock tree; the clock
+tree's own targets (insertion 3.3 ns, skew 0.7 ns) are missed on the third
+attempt (4.61 ns, 1.06 ns). The B stepping's ECO touched 68 cells (0.043%)
+and buffered the antenna net at its pin. Every open item is in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -32,42 +35,48 @@ beside them; runs are recorded in `runs/`.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | -0.799 ns routed and extracted, 54 endpoints, from 2.7 ns of clock skew between engine and store registers; -0.07 ns after global-route repair with estimated wires; +0.12 ns at global route with the reworked tree of a4fbd77 (r08, not routed) | r07, 513d285, whole sign-off run |
-| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | -1.272 ns routed and extracted, slow corner, 110 endpoints on r07's base; one ECO round on that base brought the resizer's estimate to -0.424 ns touching 0.52% of cells, then stopped in its antenna repair | r07, `signoff run -D period=12.121 --only parasitics,slack`; r07-e1 |
-| hold, every corner | not negative, 50 ps uncertainty | -0.011 ns at the slow corner (1 endpoint), -0.083 ns at the fast corner (9 scan inputs), the same in both modes | r07, whole sign-off run |
-| fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run | `signoff run --only bench`, 7a1a05c |
-| throughput | at most 46,820 cycles a symbol | 43,429 | testbench workload, 7a1a05c |
-| cell count | about 36,000 (plan); 137,000 planned in the limits, the first synthesis at two lanes | 136,862 synthesized at two lanes; the size check passes | r09, synthesis of 578c120 |
+| core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | +0.675 ns routed and extracted, both modes; +3.666 ns typical, +4.785 ns fast | r10, 9321dbb, whole sign-off run |
+| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | @@B_SETUP@@ | @@B_FROM@@ |
+| hold, every corner | not negative, 50 ps uncertainty | +0.026 ns at the fast corner, +0.046 ns typical, +0.182 ns slow, both modes | r10, whole sign-off run |
+| fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run | r10, whole sign-off run (bench) |
+| throughput | at most 46,820 cycles a symbol | 43,429 | r10, testbench workload |
+| cell count | about 36,000 (plan); 137,000 planned in the limits, the first synthesis at two lanes | 136,862 synthesized at two lanes (132,864 without buffers and ties); the size check passes; 158,469 placed standard cells | r10 |
 | clipper lanes | 4 planned, 2 to 4 accepted | 2, the width nearest the cell estimate | r01 |
-| outline | 2:1 at 45% starting utilization; die area 7.36 to 7.44 mm2 | die 3,836.6 x 1,929.4 um (7.40 mm2), core 3,816.2 x 1,906.7 um, fixed in the flow settings; r09's synthesis fills 44.95% of the core | r09, c864864 |
-| testbench | every run passes | 12 runs, 16 of 16 items | `signoff run --only bench`, 7a1a05c |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff run --only coverage`, 7a1a05c |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic | `signoff run --only mutants`, 7a1a05c |
-| clock insertion delay | at most 3.3 ns, slow corner | core_clk 4.24 ns at global route with the designed tree (3.96 ns at its tree stage); 10.92 ns routed with the stock tree of r07; axil_clk 4.05 ns balanced to the core mean | `scripts/clock_tree.sh`, r09 and its fixed tree (7188ccd) at global route; r07 final |
-| clock skew | at most 0.7 ns over every sink | core_clk 0.85 ns at global route with the tree of 7188ccd (0.70 ns at its tree stage), 0.78 ns with r09's first tree; SRAM pins inside the spread; stream port registers within 0.06 ns of the mean; 5.45 ns routed in r07 | `scripts/clock_tree.sh`, r09 at global route; r07 final |
-| scan chains | eight, seven on core_clk and one on axil_clk | 7 x 1,629 flops on clk, 135 on axil_clk; every chain shifts | `scripts/scan_shift.sh`, r07 final netlist |
-| known outputs after reset | no control output unknown | all 16 outputs known after both reset lengths, 34 of 34 items, in the synthesized and the final netlist | `scripts/xcheck.sh`, r07 |
-| utilization | 45% at the floorplan | 47% after placement, 50% routed | r07 |
-| global routing | no overflow | 0 overflow, 32.83% of resources | r07, 513d285 |
-| detailed routing | no violation | 0 router violations; 3 nets left over the antenna ratio by the flow's check after three repair rounds | r07 |
-| static IR drop | at most 3% per rail | VDD 0.55% (9.99 mV), VSS 0.54% (9.68 mV), typical corner, fed at the 280 met5 supply pin shapes on the west and east edges | r07, whole sign-off run |
-| sign-off | SIGNOFF PASS in both modes | not reached: SIGNOFF FAIL on clocks; 23 checks pass, 5 stand open; see below | r07 |
+| outline | 2:1 at 45% starting utilization; die area 7.36 to 7.44 mm2 | die 3,836.6 x 1,929.4 um (7.40 mm2), core 3,816.2 x 1,906.7 um, fixed in the flow settings; 45% at the floorplan, 50.7% routed | r10 |
+| testbench | every run passes | 12 runs, 16 of 16 items; gate-level 24 of 24 on the synthesized and final netlists | r10, whole sign-off run |
+| coverage | 90% of lines and branches | 100% of lines (1,737), 100% of branches (993) | r10, whole sign-off run |
+| mutants | 85% of 30, and 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic (95%) | r10, whole sign-off run |
+| clock insertion delay | at most 3.3 ns, slow corner | core_clk 4.610 ns (earliest 3.547 ns), SRAM clock pins 3.67 to 4.34 ns; axil_clk 3.817 ns; missed on the third attempt | `scripts/clock_tree.sh`, r10 final |
+| clock skew | at most 0.7 ns over every sink | core_clk 1.063 ns; axil_clk 0.040 ns, its mean 0.40 ns before the core mean; missed on the third attempt | `scripts/clock_tree.sh`, r10 final |
+| clock slew and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | clocks check passes: worst 148 ps at typical (at most 150); core_clk port registers at most 0.296 ns from the mean at the slow corner in functional mode (at most 0.5), axil_clk 0.018 ns | r10, whole sign-off run |
+| electrical | slew 0.75 ns, Liberty capacitance and fanout | 236 pins over the slew limit at the slow corner, 196 of them tap and sub-tap nets of the clock tree (worst 0.962 ns); no capacitance or fanout miss | r10, whole sign-off run |
+| scan chains | eight, seven on core_clk and one on axil_clk | every chain shifts (10 passed, 0 failed) | `scripts/scan_shift.sh`, r10 final netlist |
+| known outputs after reset | no control output unknown | all 16 outputs known after both reset lengths and a STATUS read completes, 34 of 34 items, on the synthesized and the final netlist | `scripts/xcheck.sh`, r10 |
+| global routing | no overflow | 0 overflow, 32.70% of resources | r10 |
+| detailed routing | no violation | 0 router violations; routing 6 of 6; 1 net over the antenna ratio (0.8%, into an SRAM address pin) | r10 |
+| DRC and LVS | clean | DRC 0 violations (236 KLayout rules); LVS 716,354 instances, 151,472 nets, 206 ports, 0 faults | r10, whole sign-off run |
+| static IR drop | at most 3% per rail | VDD 0.567% (10.2 mV), VSS 0.561% (10.1 mV), typical corner, fed at the 280 met5 supply pin shapes on the west and east edges | r10, whole sign-off run |
+| power | reported | 157.5 mW on the workload at typical, 74.7 mW of it in the SRAMs, 24.3 mW in the clock | r10, whole sign-off run |
+| instance share of the ECO | at most 3% | 68 of 158,469 standard cells (0.043%): 9 resized, 59 added | `scripts/eco_share.tcl`, r10 ECO |
+| sign-off | SIGNOFF PASS in both modes | base: SIGNOFF FAIL on three stale pending rows (rtl, slack, clocks, each passing) and on record; antenna and electrical open. B stepping: @@B_VERDICT@@ | r10 |
 
-The whole `signoff run signoff/ace.toml` ran on run r07's final database in
-both modes and at every corner (`runs/r07_whole_signoff.rst`). lock,
-design, structure, equiv, bench, coverage, gatesim (24 of 24), grid,
-mutants, placement, crossings, parasitics, corners, power, lvs, macros,
-exceptions, constrained, sdc and ir passed; size, rtl, slack, electrical and
-antenna stand open on the pending list; clocks failed (8,282 clock pins over
-150 ps at typical, port registers up to 2.61 ns from the core mean) and is
-now listed too. Against the locked limits of today, which plan 137,000
-cells, size passes on r09's synthesis. routing (6 of 6), drc (3 of 3, 95 minutes) and goals passed; levels, faults and record were not applicable (record wrote 15 figures to `runs/signoff.csv`). The verdict was SIGNOFF FAIL, on clocks alone. The run at 12.121 ns
-failed slack by 1.272 ns. The own checks on r07's final database: the clock
-tree check fails (core_clk 5.47 to 10.92 ns, skew 5.45 ns), the scan shift
-passes on all eight chains, the four-state check passes (34 of 34) on the
-synthesized and final netlists, and the floorplan check passes (82 of 82).
-Most of the timing, clock and slew misses come from the clock tree, which
-commit a4fbd77 rebuilds (run r08, judged at global routing).
+The whole `signoff run signoff/ace.toml` ran on run r10's final database
+in both modes and at every corner, from `make -j2 signoff`
+(`runs/r10_clean_signoff.rst`). design, size, structure, equiv, bench,
+coverage, mutants, gatesim, placement, crossings, parasitics, corners, lvs,
+grid, macros, exceptions, constrained, sdc, power, ir, routing, drc and goals
+passed. rtl (80 of 80 outputs, every macro input and 11,853 of 11,878
+register next states proved, the rest over 64 random runs of 20,000
+cycles), slack and clocks passed every item of their own and failed only on
+the pending rows that r07 had left for them, which the run showed to be
+stale; the rows are now removed. record failed because five figures had
+moved since r07's record by more than 2% (setup slack, cell area, power and
+the endpoint counts); the figures of r10 are recorded in `runs/signoff.csv`
+by a `--record` run of the checks that give them. antenna and electrical
+stand open on the pending list. The own checks on r10's final database:
+the clock tree check fails (core_clk 3.547 to 4.610 ns, skew 1.063 ns),
+the scan shift passes on all chains (10 of 10), and the four-state check
+passes (34 of 34) on the synthesized and final netlists.
 
 The design is one flat level, so there is no hierarchy to time flat.
 The block's supply pins are the ends of its met5 straps on the west and east

@@ -97,6 +97,11 @@ configuration and pending list.
      - not applicable
      - the clone has no lock folder beside it (``signoff lock`` in the main checkout: LOCK PASS, 0 of 1 locked files missing or changed); nothing frozen in the base; no committed view to rebuild
 
+The slack run at the B stepping's period on the base database
+(``signoff run signoff/ace.toml -D period=12.121 --only parasitics,slack``,
+from make) passed, 36 of 36 items: setup +0.202 ns at the slow corner, hold
++0.026 ns at the fast corner, both modes.
+
 Timing of the base, read from the sign-off run's reports (routed and
 extracted, both modes):
 
@@ -221,3 +226,19 @@ Instance share (``scripts/eco_share.tcl``)::
 
 The 59 added cells are 55 hold buffers, 2 slew buffers, the antenna buffer
 and one diode.
+
+The ECO sign-off's frozen check failed on the first except list, which
+named every touched cell::
+
+  FAIL  frozen       9 of 10 items passed, 1069 s
+          fail listed: 198 frozen.except names that match no change: ANTENNA_9469, FILLER_281_4149, FILLER_284_4498, FILLER_284_4506, FILLER_284_4514 and 193 more
+
+Of its 202 names, 134 were fill, 59 added cells and 5 cells resized in
+place; only the 4 cells that were resized and moved counted as changes.
+Commit 48be208 writes only removed cells, cells that stand elsewhere and
+added flops into the except list. Its list for this ECO database
+(4 names), put in the build folder by hand, passed the check alone::
+
+  signoff run signoff/ace_eco.toml -j 2 --only frozen --out build/signoff/ace-eco-frozen
+  PASS  frozen       10 of 10 items passed, 369 s
+          note: placement: frozen.except allows 4 changes

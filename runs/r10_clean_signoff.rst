@@ -242,3 +242,30 @@ added flops into the except list. Its list for this ECO database
   signoff run signoff/ace_eco.toml -j 2 --only frozen --out build/signoff/ace-eco-frozen
   PASS  frozen       10 of 10 items passed, 369 s
           note: placement: frozen.except allows 4 changes
+
+Findings
+--------
+
+- The clock tree's slew misses are the tap nets. Each tap inverter
+  (``clkinv_16``) drives twelve sub-tap inverters spread over its column of
+  the band (477 um wide) and, for the outer taps, beyond the macro rows; the
+  routed met3 wires put 0.94 to 0.96 ns on the sub-tap inputs at the slow
+  corner, against 0.75 ns. The budget in the plan counted the sub-taps'
+  input load with the placement's wire estimate. Two tap inverters a tap,
+  six sub-taps each, or twice the tap columns, would halve each tap net;
+  either is judged at the tree stage and at global route before routing.
+- The insertion delay grew from 4.24 ns at global route to 4.61 ns routed,
+  and the skew from 0.85 to 1.06 ns: the slow tap nets add delay at the
+  far sub-taps. The tap fix above is the first thing that shortens the
+  tree; the seven stages of about 0.45 ns still do not fit in 3.3 ns.
+- The antenna miss is on a register that drives 35 loads, one of them an
+  SRAM address pin whose LEF gives a gate area of 0.06 um2: the repair's
+  diodes sit on the net but the met3 into the pin still breaks the ratio.
+  The ECO's buffer at the pin cleared it in the B stepping; the base needs
+  the same fix as a scripted stage after detailed routing.
+- The pending rows of rtl, slack and clocks were stale. A sign-off run
+  reads the pending list at its start, so a row can only be removed after
+  a run shows the check passing; the base's verdict stays FAIL for it until
+  the next whole run.
+- The ECO round's hold repair worked to the flow's 0.05 ns margin, so it
+  added 55 buffers where no endpoint failed; they are within the share.

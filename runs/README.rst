@@ -112,6 +112,15 @@ Runs
      - not run
      - not run
      - 0.4% of cells touched
+   * - r10 (clean checkout, make -j2 signoff)
+     - 9321dbb; ECO files of 0dbec0f
+     - GDS of both revisions; whole sign-off of the base, of the base at 12.121 ns and of the B stepping
+     - +0.675 routed and extracted (+0.202 at 12.121 ns); +0.72 after global-route repair
+     - 0.00
+     - +0.026 routed and extracted, fast corner
+     - 0 (32.70% of the routing resources used)
+     - 0 router violations; DRC and LVS clean; 1 antenna net (0.8% over) in the base, 0 in the B stepping
+     - 50.7% utilization; ECO touched 68 cells (0.043%)
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::

@@ -37,6 +37,12 @@ reason = "The timing ECO of the B stepping resizes, buffers and moves cells and 
 figure = "period_ns"
 max = 12.121
 
+# The workload runs clk at the B stepping's period (the bench reads
+# +period_ns, and axil_clk follows at twice it). Run r10's ECO sign-off
+# failed power, and so ir, with the base's 12.594 ns.
+[power]
+workload = "test=workload +period_ns=12.121"
+
 # ports that the locked limits leave out, functional mode
 [[timing.port]]
 name = "*clk"

@@ -36,7 +36,7 @@ beside them; runs are recorded in `runs/`.
 | target | specification | measured | from |
 | --- | --- | --- | --- |
 | core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | +0.675 ns routed and extracted, both modes; +3.666 ns typical, +4.785 ns fast | r10, 9321dbb, whole sign-off run |
-| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | @@B_SETUP@@ | @@B_FROM@@ |
+| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | +0.202 ns routed and extracted at the slow corner, both modes; hold +0.050 ns at the fast corner; the base alone already read +0.202 ns at 12.121 ns, and the ECO round fixed hold margin, slew and the antenna net | r10 ECO round r10-e1, whole `ace-eco` sign-off (slack 36 of 36) |
 | hold, every corner | not negative, 50 ps uncertainty | +0.026 ns at the fast corner, +0.046 ns typical, +0.182 ns slow, both modes | r10, whole sign-off run |
 | fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run | r10, whole sign-off run (bench) |
 | throughput | at most 46,820 cycles a symbol | 43,429 | r10, testbench workload |

@@ -288,3 +288,36 @@ same final database with ``--record``: ``--only
 placement,parasitics,slack,exceptions,constrained,power`` (6 passed) and
 ``--only size,routing``. The next whole run of the base compares against
 them.
+
+The B stepping: sign-off
+------------------------
+
+``signoff run signoff/ace_eco.toml -j 8`` from make, beside the end of the
+base sign-off. After 64 minutes the kernel's OOM killer ended it (15 GB
+resident, ``Out of memory: Killed process 20678 (python3)``): the machine
+was also running the base sign-off, the slack run at 12.121 ns, the
+``--record`` and frozen runs above, the hand-off views and a CI rehearsal.
+It reached no verdict, and make's ``signoff-eco`` failed. What it had
+printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - design, size, structure, equiv, bench, coverage, antenna, crossings, placement, gatesim, rtl, grid, mutants, lvs, macros, parasitics, slack, corners, constrained, exceptions, clocks, sdc
+     - pass
+     - slack 36 of 36: setup +0.202 ns at the slow corner, hold +0.050 ns at the fast corner, both modes at 12.121 ns; antenna 1 of 1 (the base's miss buffered); rtl 7 of 7; gatesim 24 of 24; clocks 16 of 16
+   * - frozen
+     - fail
+     - the first except list (above); 48be208's list passes the check alone
+   * - power, ir
+     - fail, error
+     - the workload ran clk at 12.594 ns against the mode's 12.121 ns (``pass the bench that period in power.workload``), so the power, and with it the drop, was not known; commit b65f1d5 runs the workload with ``+period_ns=12.121``
+   * - electrical
+     - open
+     - 205 pins over the slew limit at the slow corner: the frozen clock tree's 197 and 8 repair wire buffers and a diode
+   * - routing, drc, goals, record, levels, faults
+     - not reached
+     - the run was killed first

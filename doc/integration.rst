@@ -14,7 +14,7 @@ from run r10 (``runs/r10_clean_signoff.rst``), the first database built
 from a clean checkout by ``make signoff``, in the column "Final run". Run
 r10 is not signed off: its sign-off verdict was FAIL on three stale rows of
 the pending list and on the record of figures, with one antenna net and
-236 slew misses (196 of them in the clock tree) open, and the clock tree's
+236 slew misses (197 of them in the clock tree) open, and the clock tree's
 insertion delay and skew miss their targets. Its final netlist matches the
 RTL (rtl: every output and macro input proved). A field still marked
 *pending* waits for a figure that no run has yet given.

@@ -92,7 +92,7 @@ configuration and pending list.
      - 1 net: ``u_engine/u_grid_bank_1.p1_addr_q[3]`` on met3 into the SRAM pin ``addr1[3]``, ratio 8,765.87 against 8,694.44 (0.8% over) after three repair rounds
    * - electrical
      - open
-     - 236 pins over the 0.75 ns slew limit at the slow corner in both modes: 181 sub-tap buffer inputs (worst ``clk_sub_buffer_71/A`` at 0.962 ns) and 15 tap buffer outputs of the designed tree, 7 repair wire buffers, 5 antenna diodes and 28 other pins; no capacitance or fanout miss
+     - 236 pins over the 0.75 ns slew limit at the slow corner in both modes: 181 sub-tap buffer inputs (worst ``clk_sub_buffer_71/A`` at 0.962 ns) , 15 tap buffer outputs and one H-tree buffer input of the designed tree, 7 repair wire buffers, 5 antenna diodes and the rest engine logic pins and one SRAM csb0 pin; no capacitance or fanout miss
    * - lock, frozen, rebuilt
      - not applicable
      - the clone has no lock folder beside it (``signoff lock`` in the main checkout: LOCK PASS, 0 of 1 locked files missing or changed); nothing frozen in the base; no committed view to rebuild

@@ -22,11 +22,13 @@ the function checks. Its sign-off verdict was SIGNOFF FAIL: three rows of
 the pending list had nothing left under them (rtl, slack and clocks, now
 removed) and the recorded figures had moved since r07 (record). Open are
 one antenna net into an SRAM address pin (0.8% over) and 236 pins over the
-slew limit, 196 of them tap and sub-tap nets of the clock tree; the clock
+slew limit, 197 of them on the tap, sub-tap and H-tree nets of the clock tree; the clock
 tree's own targets (insertion 3.3 ns, skew 0.7 ns) are missed on the third
 attempt (4.61 ns, 1.06 ns). The B stepping's ECO touched 68 cells (0.043%)
-and buffered the antenna net at its pin. Every open item is in
-`signoff/pending` with its figure and cause.
+and buffered the antenna net at its pin; its sign-off passed slack at
+82.5 MHz and 21 other checks before the machine ran out of memory and
+ended it. Every open item is in `signoff/pending` with its figure and
+cause.
 
 ## Targets and results
 
@@ -49,7 +51,7 @@ beside them; runs are recorded in `runs/`.
 | clock insertion delay | at most 3.3 ns, slow corner | core_clk 4.610 ns (earliest 3.547 ns), SRAM clock pins 3.67 to 4.34 ns; axil_clk 3.817 ns; missed on the third attempt | `scripts/clock_tree.sh`, r10 final |
 | clock skew | at most 0.7 ns over every sink | core_clk 1.063 ns; axil_clk 0.040 ns, its mean 0.40 ns before the core mean; missed on the third attempt | `scripts/clock_tree.sh`, r10 final |
 | clock slew and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | clocks check passes: worst 148 ps at typical (at most 150); core_clk port registers at most 0.296 ns from the mean at the slow corner in functional mode (at most 0.5), axil_clk 0.018 ns | r10, whole sign-off run |
-| electrical | slew 0.75 ns, Liberty capacitance and fanout | 236 pins over the slew limit at the slow corner, 196 of them tap and sub-tap nets of the clock tree (worst 0.962 ns); no capacitance or fanout miss | r10, whole sign-off run |
+| electrical | slew 0.75 ns, Liberty capacitance and fanout | 236 pins over the slew limit at the slow corner, 197 of them on tap, sub-tap and H-tree nets of the clock tree (worst 0.962 ns); no capacitance or fanout miss | r10, whole sign-off run |
 | scan chains | eight, seven on core_clk and one on axil_clk | every chain shifts (10 passed, 0 failed) | `scripts/scan_shift.sh`, r10 final netlist |
 | known outputs after reset | no control output unknown | all 16 outputs known after both reset lengths and a STATUS read completes, 34 of 34 items, on the synthesized and the final netlist | `scripts/xcheck.sh`, r10 |
 | global routing | no overflow | 0 overflow, 32.70% of resources | r10 |
@@ -58,7 +60,7 @@ beside them; runs are recorded in `runs/`.
 | static IR drop | at most 3% per rail | VDD 0.567% (10.2 mV), VSS 0.561% (10.1 mV), typical corner, fed at the 280 met5 supply pin shapes on the west and east edges | r10, whole sign-off run |
 | power | reported | 157.5 mW on the workload at typical, 74.7 mW of it in the SRAMs, 24.3 mW in the clock | r10, whole sign-off run |
 | instance share of the ECO | at most 3% | 68 of 158,469 standard cells (0.043%): 9 resized, 59 added | `scripts/eco_share.tcl`, r10 ECO |
-| sign-off | SIGNOFF PASS in both modes | base: SIGNOFF FAIL on three stale pending rows (rtl, slack, clocks, each passing) and on record; antenna and electrical open. B stepping: @@B_VERDICT@@ | r10 |
+| sign-off | SIGNOFF PASS in both modes | base: SIGNOFF FAIL on three stale pending rows (rtl, slack, clocks, each passing) and on record; antenna and electrical open. B stepping: no verdict, the `ace-eco` run was killed by the OOM killer after 64 minutes on a crowded machine, with 22 checks passed (slack, clocks, antenna, rtl, lvs among them), frozen failed on its except list and power and ir on the workload's period (both fixed since, the frozen fix seen passing), electrical open, and routing, drc, goals and record not reached | r10 |
 
 The whole `signoff run signoff/ace.toml` ran on run r10's final database
 in both modes and at every corner, from `make -j2 signoff`

@@ -321,3 +321,7 @@ printed:
    * - routing, drc, goals, record, levels, faults
      - not reached
      - the run was killed first
+
+With b65f1d5's workload, ``signoff run signoff/ace_eco.toml -j 3 --only
+power,ir`` on the same ECO database passed power (4 of 4 items, the
+workload at 12.121 ns); its ir check had not ended at the stop.

@@ -52,7 +52,7 @@ beside them; runs are recorded in `runs/`.
 | clock skew | at most 0.7 ns over every sink | core_clk 1.063 ns; axil_clk 0.040 ns, its mean 0.40 ns before the core mean; missed on the third attempt | `scripts/clock_tree.sh`, r10 final |
 | clock slew and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | clocks check passes: worst 148 ps at typical (at most 150); core_clk port registers at most 0.296 ns from the mean at the slow corner in functional mode (at most 0.5), axil_clk 0.018 ns | r10, whole sign-off run |
 | electrical | slew 0.75 ns, Liberty capacitance and fanout | 236 pins over the slew limit at the slow corner, 197 of them on tap, sub-tap and H-tree nets of the clock tree (worst 0.962 ns); no capacitance or fanout miss | r10, whole sign-off run |
-| scan chains | eight, seven on core_clk and one on axil_clk | every chain shifts (10 passed, 0 failed) | `scripts/scan_shift.sh`, r10 final netlist |
+| scan chains | eight, seven on core_clk and one on axil_clk | eight chains, seven of 1,621 or 1,622 flops on clk and one of 135 on axil_clk; every chain shifts (10 of 10 items) | `scripts/scan_shift.sh`, r10 final netlist |
 | known outputs after reset | no control output unknown | all 16 outputs known after both reset lengths and a STATUS read completes, 34 of 34 items, on the synthesized and the final netlist | `scripts/xcheck.sh`, r10 |
 | global routing | no overflow | 0 overflow, 32.70% of resources | r10 |
 | detailed routing | no violation | 0 router violations; routing 6 of 6; 1 net over the antenna ratio (0.8%, into an SRAM address pin) | r10 |
@@ -60,7 +60,7 @@ beside them; runs are recorded in `runs/`.
 | static IR drop | at most 3% per rail | VDD 0.567% (10.2 mV), VSS 0.561% (10.1 mV), typical corner, fed at the 280 met5 supply pin shapes on the west and east edges | r10, whole sign-off run |
 | power | reported | 157.5 mW on the workload at typical, 74.7 mW of it in the SRAMs, 24.3 mW in the clock | r10, whole sign-off run |
 | instance share of the ECO | at most 3% | 68 of 158,469 standard cells (0.043%): 9 resized, 59 added | `scripts/eco_share.tcl`, r10 ECO |
-| sign-off | SIGNOFF PASS in both modes | base: SIGNOFF FAIL on three stale pending rows (rtl, slack, clocks, each passing) and on record; antenna and electrical open. B stepping: no verdict, the `ace-eco` run was killed by the OOM killer after 64 minutes on a crowded machine, with 22 checks passed (slack, clocks, antenna, rtl, lvs among them), frozen failed on its except list and power and ir on the workload's period (both fixed since, the frozen fix seen passing), electrical open, and routing, drc, goals and record not reached | r10 |
+| sign-off | SIGNOFF PASS in both modes | base: SIGNOFF FAIL on three stale pending rows (rtl, slack, clocks, each passing) and on record; antenna and electrical open. B stepping: no verdict, the `ace-eco` run was killed by the OOM killer after 64 minutes on a crowded machine, with 22 checks passed (slack, clocks, antenna, rtl, lvs among them), frozen failed on its except list and power and ir on the workload's period (both fixed since, and each fix seen passing its check alone), electrical open, and routing, drc, goals and record not reached | r10 |
 
 The whole `signoff run signoff/ace.toml` ran on run r10's final database
 in both modes and at every corner, from `make -j2 signoff`
@@ -78,7 +78,9 @@ by a `--record` run of the checks that give them. antenna and electrical
 stand open on the pending list. The own checks on r10's final database:
 the clock tree check fails (core_clk 3.547 to 4.610 ns, skew 1.063 ns),
 the scan shift passes on all chains (10 of 10), and the four-state check
-passes (34 of 34) on the synthesized and final netlists.
+passes (34 of 34) on the synthesized and final netlists, the floorplan
+check passes (82 of 82), and the base's hand-off views read back (42 of
+42).
 
 The design is one flat level, so there is no hierarchy to time flat.
 The block's supply pins are the ends of its met5 straps on the west and east

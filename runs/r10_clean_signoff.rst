@@ -324,4 +324,8 @@ printed:
 
 With b65f1d5's workload, ``signoff run signoff/ace_eco.toml -j 3 --only
 power,ir`` on the same ECO database passed power (4 of 4 items, the
-workload at 12.121 ns); its ir check had not ended at the stop.
+workload at 12.121 ns) and ir (2 of 2 items)::
+
+  PASS  power        4 of 4 items passed, 1365 s
+  PASS  ir           2 of 2 items passed, 1878 s
+  figures: power_mw=162.29

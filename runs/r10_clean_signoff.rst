@@ -330,4 +330,4 @@ workload at 12.121 ns) and ir (2 of 2 items)::
   PASS  ir           2 of 2 items passed, 1878 s
   figures: power_mw=162.29
 
-The drop at that power is 0.587% (10.6 mV) on VDD.
+The worst static drop at that power is 0.587% (10.6 mV).

@@ -168,3 +168,8 @@ HOME passed in 1,654 s, held to six cores (``taskset -c 9-14``, so the bench
 group ran at four jobs) beside run r10's global route and the ECO trial
 r07-e2: lock, design, bench, coverage, mutants, the flow through detailed
 placement, the early sign-off and the floorplan check (82 passed, 0 failed).
+
+A rehearsal of ``.ci/run`` on a clean clone of commit 281b4a1 with an empty
+HOME passed in 1,758 s, held to six cores beside the end of run r10's
+sign-off runs: lock, design, bench (16 of 16), coverage, mutants, the flow
+through detailed placement, the early sign-off and the floorplan check.

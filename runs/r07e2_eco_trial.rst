@@ -27,8 +27,8 @@ access::
 
 77 such wires, all on met4 at SRAM pin rows (y = 93.5 to 95.2, 510.9 to
 515.1, 1,836 to 1,837.7 um). Run r07-e1 routed the same database clean
-after reading sign-off's SPEF, with no extraction in the session; the one
-difference between the two rounds is the in-session extraction ahead of
+after reading sign-off's SPEF, with no extraction in the same OpenROAD run; the one
+difference between the two rounds is the extraction in the round's own run ahead of
 routing, which is the likely cause. It was not isolated further.
 
 Fixes, at commit ca93d64:
@@ -38,6 +38,6 @@ Fixes, at commit ca93d64:
   (``build/signoff/ace-parasitics``), which can run beside the base
   sign-off; its slack is then sign-off's;
 - a round extracts only after it has written its database, and the next
-  round reads that SPEF, so that no session routes after an extraction.
+  round reads that SPEF, so that no OpenROAD run routes after an extraction.
 
 No database was written.

@@ -723,9 +723,9 @@ with the same number of stages from the ``clk`` pin to every sink:
      - the trunk to the band centre, about 1,000 um
    * - trunk
      - ``clkinv_16``
-     - 1
+     - 2
      - band centre
-     - two first-level cells, 954 um each way
+     - one first-level cell each, 954 um to the west or east
    * - H-tree 1
      - ``clkinv_16``
      - 2
@@ -733,14 +733,17 @@ with the same number of stages from the ``clk`` pin to every sink:
      - two second-level cells, 477 um each way
    * - H-tree 2
      - ``clkinv_16``
-     - 4
-     - between column pairs
-     - four taps, 238 um across and 222 um up or down
+     - 8
+     - two at each place between column pairs
+     - the four tap inverters of one column, 238 um across and 222 um up or
+       down
    * - tap
      - ``clkinv_16``
-     - 16
-     - centre of each half of the eight 477 um columns of the band
-     - twelve sub-taps
+     - 32
+     - two for each half of the eight 477 um columns of the band, each
+       halfway between the centre of the half and the centre of its
+       sub-taps
+     - six sub-taps
    * - sub-tap
      - ``clkinv_16``
      - 192
@@ -752,6 +755,22 @@ with the same number of stages from the ``clk`` pin to every sink:
      - about 1,830
      - centre of its sinks
      - at most 12 registers of one kind in a 50 um bin, or one SRAM pin
+
+Run r10 routed the first version of this tree, with one trunk inverter,
+four second-level inverters and sixteen taps of twelve sub-taps each. At
+the slow corner, extracted, 181 sub-tap inputs, 15 tap outputs and one
+first-level input were over the 0.75 ns slew limit (worst 0.962 ns at a
+sub-tap input): each tap drove twelve ``clkinv_16`` inputs over about
+1,000 um of met3. The trunk, the second level and the taps were therefore
+doubled in place, so that no inverter of the tree drives more than six
+``clkinv_16`` inputs; the count of stages is unchanged. On run r10's
+placement, with met3 estimates at the slow corner after the tree stage,
+the worst sub-tap input went from 0.925 to 0.522 ns, the worst tap output
+from 0.923 to 0.521 ns, and no pin of the tree above the leaves reads over
+0.53 ns. The clock tree check on the same estimates read ``core_clk`` at
+2.775 to 3.332 ns (skew 0.557 ns) and ``axil_clk`` 0.09 ns before the
+core mean. Doubling only the taps, with four second-level inverters,
+left every tap input at 0.76 ns on those estimates.
 
 Six inverting stages bring the true clock to the leaves. Inverters are used
 because a ``clkinv_16`` is about 40% faster than a ``clkbuf_16`` at the same

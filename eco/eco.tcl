@@ -1,297 +1,5 @@
-# Timing ECO round on the routed database
-source [file join [file dirname [info script]] .. flow common.tcl]
-
-set round [file rootname [file tail $::env(STAGE_OUT)]]
-set reports $::env(BUILD)/reports
-set logs $::env(BUILD)/logs
-file mkdir $reports $logs
-
-proc step_time {name start} {
-  puts [format "step %s: %.1f min" $name [expr {([clock seconds] - $start) / 60.0}]]
-}
-
-# Worst slack, total negative slack and failing endpoints: setup at the slow
-# corner, hold at both. Each list of failing endpoints goes to its own report.
-proc report_round_timing {label} {
-  global reports round
-  foreach {corner check} {slow max slow min fast min} {
-    set name [expr {$check eq "max" ? "setup" : "hold"}]
-    set file $reports/${round}_${label}_${name}_${corner}.txt
-    report_checks -path_delay $check -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max 0 -digits 3 -format end > $file
-    set failing 0
-    set channel [open $file]
-    foreach line [split [read $channel] "\n"] {
-      if {[string match {*(VIOLATED)} [string trimright $line]]} {
-        incr failing
-      }
-    }
-    close $channel
-    puts [format "%s %s %s: worst %.3f ns, total %.3f ns, %d failing endpoints" $label $name $corner \
-      [sta::worst_slack -corner $corner -$check] [sta::total_negative_slack -corner $corner -$check] $failing]
-  }
-}
-
-# Extraction with the platform's OpenRCX rules, one model for both corners
-proc extract_corners {spef} {
-  global platform_dir
-  if {![info exists ::rcx_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::rcx_corner 1
-  }
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-
-# Master, place and orientation of every standard cell, fill and taps left out
-proc placement_snapshot {} {
-  set snapshot [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isBlock]} {
-      continue
-    }
-    dict set snapshot [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $snapshot
-}
-
-# Pins of every signal net, each with its cell's master, place and orientation
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-
-# Antenna misses at macro input pins, read from a check_antennas report: a
-# list of {pin net} for each violated pin whose cell is a macro.
-proc macro_antenna_pins {file} {
-  set block [ord::get_db_block]
-  set found {}
-  set pin ""
-  set channel [open $file]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> name master]} {
-      set pin $name
-      set is_macro [[[ord::get_db] findMaster $master] isBlock]
-    } elseif {$pin ne "" && $is_macro && [string match {*(VIOLATED)*} $line]} {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        utl::error FLW 71 "antenna report names pin $pin, whose cell is not in the database"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL" || [lsearch -exact $found $iterm] >= 0} {
-        continue
-      }
-      lappend found $iterm
-    }
-  }
-  close $channel
-  return $found
-}
-
-# A buffer beside each such pin, a little outside the macro's edge, so that
-# the long wire ends at a standard cell's gate and the pin's own net is short.
-proc buffer_macro_pins {iterms prefix} {
-  set count 0
-  foreach iterm $iterms {
-    set inst [$iterm getInst]
-    set box [$inst getBBox]
-    lassign [$iterm getAvgXY] ok x y
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    if {$y < ([$box yMin] + [$box yMax]) / 2} {
-      set y [expr {[$box yMin] - 6 * $dbu}]
-    } else {
-      set y [expr {[$box yMax] + 6 * $dbu}]
-    }
-    set name "[$inst getName]/[[$iterm getMTerm] getName]"
-    set pin {}
-    foreach candidate [get_pins -of_objects [get_cells -quiet [$inst getName]]] {
-      if {[get_full_name $candidate] eq $name} {
-        set pin $candidate
-      }
-    }
-    if {$pin eq {}} {
-      utl::error FLW 72 "pin $name is not in the timing graph"
-    }
-    puts "antenna buffer at $name ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) on net [[$iterm getNet] getName]"
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pin \
-      -buffer_name ${prefix}_antenna_buffer_$count -net_name ${prefix}_antenna_net_$count \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr count
-  }
-  return $count
-}
-
-set start [clock seconds]
-read_db $::env(STAGE_IN)
-read_timing_views
-read_constraints_after_tree
-set_dont_use $dont_use
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-step_time load $start
-
-# parasitics of each corner: sign-off's extraction of the base for the first round,
-# the previous round's own extraction after it
-set start [clock seconds]
-if {[info exists ::env(SPEF_SLOW)] && $::env(SPEF_SLOW) ne ""} {
-  read_spef -corner slow $::env(SPEF_SLOW)
-  read_spef -corner fast $::env(SPEF_FAST)
-} else {
-  extract_corners $::env(BUILD)/${round}_start.spef
-}
-step_time parasitics $start
-
-# failing paths before repair
-set start [clock seconds]
-report_checks -path_delay max -corner slow -group_path_count 50 -format full_clock_expanded \
-  -fields {slew cap fanout} > $reports/${round}_before_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 50 -format full_clock_expanded \
-  >> $reports/${round}_before_paths.txt
-report_round_timing before
-step_time report_before $start
-
-# Antenna violations that the base already had, which repair left
-set start [clock seconds]
-set base_antennas [check_antennas -report_file $reports/${round}_base_antennas.txt]
-step_time check_antennas $start
-
-set start [clock seconds]
-remove_fillers
-global_route -start_incremental
-set before [placement_snapshot]
-set pins_before [net_pins]
-step_time snapshot $start
-
-# slew, capacitance and fanout, then setup and hold
-# A buffer limit of 1% of the cells for each repair keeps the round's changes
-# well inside the 3% that the ECO may touch.
-set start [clock seconds]
-repair_design
-step_time repair_design $start
-set start [clock seconds]
-repair_timing -setup -repair_tns 100 -max_buffer_percent 1
-step_time repair_setup $start
-set start [clock seconds]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
-step_time repair_hold $start
-
-# The base's antenna misses at macro inputs, which its diodes did not clear:
-# a buffer beside each such pin takes the long wire on a standard cell's gate.
-set start [clock seconds]
-set antenna_buffers [buffer_macro_pins [macro_antenna_pins $reports/${round}_base_antennas.txt] $round]
-puts "$round: $antenna_buffers buffers at macro pins against antenna misses"
-step_time antenna_buffers $start
-
-# Cells that repair left alone are locked, so that legalizing moves only the
-# new and resized ones.
-set start [clock seconds]
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# The base already has antenna diodes against tie cells, which the padding
-# check would fail, so the check runs without padding, as in the final stage.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
-step_time detailed_placement $start
-
-# cells touched by the round
-set after [placement_snapshot]
-set resized 0
-set moved 0
-set removed 0
-dict for {name entry} $before {
-  if {![dict exists $after $name]} {
-    incr removed
-  } elseif {[lindex [dict get $after $name] 0] ne [lindex $entry 0]} {
-    incr resized
-  } elseif {[lrange [dict get $after $name] 1 end] ne [lrange $entry 1 end]} {
-    incr moved
-  }
-}
-set added [expr {[dict size $after] - [dict size $before] + $removed}]
-puts "$round: $resized resized, $added added, $removed removed, $moved moved of [dict size $before] cells"
-
-# New wires for every net whose pins changed or moved
-set start [clock seconds]
-set pins_after [net_pins]
-set rerouted 0
-dict for {name terms} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
-    continue
-  }
-  set wire [[[ord::get_db_block] findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "$round: $rerouted nets to route"
-global_route -end_incremental -verbose
-step_time global_route $start
-
-set start [clock seconds]
-set route_args [list -output_drc $reports/${round}_drc.rpt -output_maze $logs/${round}_maze.log \
-  -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
-step_time detailed_route $start
-
-# Rerouted nets can break antenna rules again. Repair stops once no more nets
-# fail than in the base, less those buffered at macro pins: the base's other
-# misses are ones that its own diode rounds had failed to clear.
-set start [clock seconds]
-set rounds 0
-set antenna_target [expr {max(0, $base_antennas - $antenna_buffers)}]
-while {[check_antennas] > $antenna_target && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $reports/${round}_antennas.txt
-if {![design_is_routed]} {
-  utl::error FLW 70 "the design has unrouted nets"
-}
-step_time antennas $start
-
-set start [clock seconds]
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement -verbose
-global_connect
-write_db $::env(STAGE_OUT)
-step_time write $start
-
-# Timing of the routed round on its own extraction, which the next round reads
-set start [clock seconds]
-extract_corners $::env(BUILD)/${round}.spef
-report_round_timing after
-report_design_area
-step_time report_after $start
+# Timing ECO round of the B stepping on the routed database: the flow's
+# repair round, with repair_design at the limits themselves
+set repair_slew_margin 0
+set repair_cap_margin 0
+source [file join [file dirname [info script]] .. flow route_edit.tcl]

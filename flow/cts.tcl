@@ -4,13 +4,14 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage
 set_dont_use $dont_use
 # tree settings
-# core_clk: an inverter H-tree from the clk pin to sixteen taps in the band,
-# twelve sub-taps a tap, and leaves of at most 12 registers in 50 um bins, a
+# core_clk: an inverter H-tree from the clk pin to sixteen tap places in the
+# band, two tap inverters a place, twelve sub-taps a place, and leaves of at most 12 registers in 50 um bins, a
 # clock gate standing in for a leaf buffer (derived in the plan, section
 # Clock tree). Leaves of 20 registers in 80 um bins left 7,546 register clock
 # pins over 150 ps at the typical corner on run r09's placement.
 set tree_columns 8
 set tap_fanout 12
+set taps_per_place 2
 set leaf_bin 50.0
 set leaf_size 12
 set root_cell sky130_fd_sc_hd__clkinv_16
@@ -201,33 +202,45 @@ proc output_pin {master} {
 lassign [box_centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] pin_x pin_y
 set root_net [clock_net clk_root]
 clock_cell clk_root_buffer $root_cell $pin_x [expr {$core_y0 + $row_height}] [list A $clock_net [output_pin $root_cell] $root_net]
-set trunk_net [clock_net clk_trunk]
-clock_cell clk_trunk_buffer $tree_cell [expr {$core_x0 + 4 * $column_width}] $band_mid [list A $root_net [output_pin $tree_cell] $trunk_net]
+# Two trunk inverters at the band centre, one for each half of the core: a
+# single one drove both first-level cells over 1,908 um of met3, and the far
+# input read 0.76 ns of slew at the slow corner in run r10.
+set trunk_nets {}
+for {set half 0} {$half < 2} {incr half} {
+  set trunk_net [clock_net clk_trunk_$half]
+  clock_cell clk_trunk_buffer_$half $tree_cell [expr {$core_x0 + 4 * $column_width}] $band_mid \
+    [list A $root_net [output_pin $tree_cell] $trunk_net]
+  lappend trunk_nets $trunk_net
+}
 
 # H-tree
-# The trunk drives two first-level buffers at a quarter of the width, each
-# two second-level buffers between column pairs, and each of those the four
-# taps of its two columns.
+# The trunk drives two first-level inverters at a quarter of the width, each
+# two places between column pairs with two second-level inverters a place,
+# and each of those the tap inverters of its column.
 set gate_clones 0
 set leaf_count 0
 set sub_count 0
+set tap_count 0
 set band_height [expr {$band_y1 - $band_y0}]
 for {set first 0} {$first < 2} {incr first} {
   set first_net [clock_net clk_h1_$first]
   clock_cell clk_h1_buffer_$first $tree_cell [expr {$core_x0 + (4 * $first + 2) * $column_width}] $band_mid \
-    [list A $trunk_net [output_pin $tree_cell] $first_net]
+    [list A [lindex $trunk_nets $first] [output_pin $tree_cell] $first_net]
   for {set second [expr {2 * $first}]} {$second < 2 * $first + 2} {incr second} {
-    set second_net [clock_net clk_h2_$second]
-    clock_cell clk_h2_buffer_$second $tree_cell [expr {$core_x0 + (2 * $second + 1) * $column_width}] $band_mid \
-      [list A $first_net [output_pin $tree_cell] $second_net]
+    # Two second-level inverters at each place between a column pair, one
+    # for the four tap inverters of each column: one for all eight read
+    # 0.76 ns of slew at the tap inputs on placement estimates.
     foreach column [list [expr {2 * $second}] [expr {2 * $second + 1}]] {
+      set second_net [clock_net clk_h2_${second}_[expr {$column % 2}]]
+      clock_cell clk_h2_buffer_${second}_[expr {$column % 2}] $tree_cell \
+        [expr {$core_x0 + (2 * $second + 1) * $column_width}] $band_mid \
+        [list A $first_net [output_pin $tree_cell] $second_net]
       foreach half {0 1} {
         if {![dict exists $taps $column,$half]} {
           continue
         }
-        set tap_net [clock_net clk_tap_${column}_$half]
-        clock_cell clk_tap_buffer_${column}_$half $tree_cell [expr {$core_x0 + ($column + 0.5) * $column_width}] \
-          [expr {$band_y0 + (2 * $half + 1) * $band_height / 4}] [list A $second_net [output_pin $tree_cell] $tap_net]
+        set tap_x [expr {$core_x0 + ($column + 0.5) * $column_width}]
+        set tap_y [expr {$band_y0 + (2 * $half + 1) * $band_height / 4}]
 
         # Leaves in the band and leaves beyond the macros take separate
         # sub-taps, so that no sub-tap sits between them across a macro.
@@ -254,36 +267,57 @@ for {set first 0} {$first < 2} {incr first} {
         if {[llength $outside]} {
           set groups [concat $groups [split_groups $outside [expr {min([llength $outside], $outside_groups)}]]]
         }
+        # Each place holds two tap inverters, each driving the sub-taps of
+        # one half of the tap's region and standing between them and the
+        # place. One inverter for all twelve left 181 sub-tap inputs over
+        # the 0.75 ns slew limit at the slow corner, routed, in run r10.
+        set subs {}
         foreach group $groups {
           set sub_x [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 1}]] / [llength $group]}]
           set sub_y [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 2}]] / [llength $group]}]
-          set sub_net [clock_net clk_sub_$sub_count]
-          clock_cell clk_sub_buffer_$sub_count $sub_cell $sub_x $sub_y [list A $tap_net [output_pin $sub_cell] $sub_net]
-          incr sub_count
-          foreach leaf $group {
-            lassign $leaf kind x y members
-            set leaf_net [clock_net clk_leaf_$leaf_count]
-            if {$kind eq "sram"} {
-              clock_cell clk_leaf_buffer_$leaf_count $sram_leaf_buffer $x $y [list A $sub_net X $leaf_net]
-            } elseif {$kind eq "free"} {
-              clock_cell clk_leaf_buffer_$leaf_count $leaf_buffer $x $y [list A $sub_net X $leaf_net]
-            } else {
-              set gate [lindex $gates [string range $kind 5 end]]
-              clock_cell [$gate getName]_leaf_$gate_clones $leaf_gate $x $y [list CLK $sub_net \
-                GATE [[$gate findITerm GATE] getNet] SCE [[$gate findITerm SCE] getNet] GCLK $leaf_net]
-              incr gate_clones
+          lappend subs [list sub $sub_x $sub_y $group]
+        }
+        set tap_parts [split_groups $subs [expr {min([llength $subs], $taps_per_place)}]]
+        set part 0
+        foreach tap_part $tap_parts {
+          set part_x [expr {[tcl::mathop::+ {*}[lmap sub $tap_part {lindex $sub 1}]] / [llength $tap_part]}]
+          set part_y [expr {[tcl::mathop::+ {*}[lmap sub $tap_part {lindex $sub 2}]] / [llength $tap_part]}]
+          set x [expr {($tap_x + $part_x) / 2}]
+          set y [expr {min($band_y1 - $row_height, max($band_y0 + $row_height, ($tap_y + $part_y) / 2))}]
+          set tap_net [clock_net clk_tap_${column}_${half}_$part]
+          clock_cell clk_tap_buffer_${column}_${half}_$part $tree_cell $x $y [list A $second_net [output_pin $tree_cell] $tap_net]
+          incr part
+          incr tap_count
+          foreach sub $tap_part {
+            lassign $sub - sub_x sub_y group
+            set sub_net [clock_net clk_sub_$sub_count]
+            clock_cell clk_sub_buffer_$sub_count $sub_cell $sub_x $sub_y [list A $tap_net [output_pin $sub_cell] $sub_net]
+            incr sub_count
+            foreach leaf $group {
+              lassign $leaf kind x y members
+              set leaf_net [clock_net clk_leaf_$leaf_count]
+              if {$kind eq "sram"} {
+                clock_cell clk_leaf_buffer_$leaf_count $sram_leaf_buffer $x $y [list A $sub_net X $leaf_net]
+              } elseif {$kind eq "free"} {
+                clock_cell clk_leaf_buffer_$leaf_count $leaf_buffer $x $y [list A $sub_net X $leaf_net]
+              } else {
+                set gate [lindex $gates [string range $kind 5 end]]
+                clock_cell [$gate getName]_leaf_$gate_clones $leaf_gate $x $y [list CLK $sub_net \
+                  GATE [[$gate findITerm GATE] getNet] SCE [[$gate findITerm SCE] getNet] GCLK $leaf_net]
+                incr gate_clones
+              }
+              foreach sink $members {
+                [lindex $sink 0] connect $leaf_net
+              }
+              incr leaf_count
             }
-            foreach sink $members {
-              [lindex $sink 0] connect $leaf_net
-            }
-            incr leaf_count
           }
         }
       }
     }
   }
 }
-puts "designed tree: 1 root, 1 trunk, 2 + 4 H-tree buffers, [dict size $taps] taps, $sub_count sub-taps,\
+puts "designed tree: 1 root, 2 trunk, 2 + 8 H-tree inverters, $tap_count taps at [dict size $taps] places, $sub_count sub-taps,\
  $leaf_count leaves of which $gate_clones clock gates"
 
 # The clones take over each gate's registers, so the gates and their

@@ -42,7 +42,7 @@ set levels {
   {clk_tap_buffer_* "#e08000" 1.5}
   {clk_h2_buffer_* "#c00000" 2.5}
   {clk_h1_buffer_* "#c00000" 2.5}
-  {clk_trunk_buffer "#c00000" 2.5}
+  {clk_trunk_buffer_* "#c00000" 2.5}
   {clk_root_buffer "#c00000" 2.5}
 }
 set drawn [dict create]

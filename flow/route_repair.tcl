@@ -1,0 +1,14 @@
+# Route repair of the base: one repair round on the routed database, on the
+# parasitics that the extraction stage wrote from its wires.
+# In run r10 the routed block read 39 pins outside the designed clock tree
+# over the 0.75 ns slew limit at the slow corner (at most 0.86 ns: repair wire
+# buffers, antenna diodes and engine logic), which the estimates of the
+# global-route repair had passed, and one net into an SRAM address pin over
+# the antenna ratio after three diode rounds. The round aims repair_design 10%
+# below the limits, buffers each SRAM input that fails the antenna check
+# beside its pin, and repairs antennas until no net fails.
+set repair_slew_margin 10
+set repair_cap_margin 10
+set repair_rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set repair_all_antennas 1
+source [file join [file dirname [info script]] route_edit.tcl]

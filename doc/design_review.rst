@@ -337,3 +337,46 @@ routed or extracted for the review, so every figure is an estimate.
      - none
      - None.
      - signoff ``slack``, ``scripts/clock_tree.sh``
+
+Findings of the routed tree
+---------------------------
+
+Run r10 routed and extracted the tree reviewed above. These findings come
+from that run's sign-off reports, not from a second review; the change
+that each led to was judged on run r10's placement with estimates before
+it was routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Finding
+     - Severity
+     - Action
+     - Covered by
+   * - Tree slew, routed. 197 pins of the tree were over the 0.75 ns slew
+       limit at the slow corner: 181 sub-tap inputs (worst 0.962 ns), 15
+       tap outputs and one first-level input. Each tap drove twelve
+       ``clkinv_16`` inputs over about 1,000 um of met3, and the single
+       trunk inverter both halves of the core. The tree stage reports no
+       slew on the tree's own nets, and repair leaves clock nets alone; on
+       met3 estimates the sub-tap inputs of that stage read up to 0.925 ns.
+     - serious
+     - Two trunk inverters, two second-level inverters at each place and
+       two tap inverters at each place, each driving half the loads
+       (plan, section Clock tree). The stages stay seven.
+     - signoff ``electrical``, ``scripts/clock_tree.sh``
+   * - Slew outside the tree, routed. 39 pins (repair wire buffers,
+       antenna diodes, engine logic, one SRAM ``csb0``) were over the
+       limit by up to 0.11 ns, after the global-route repair had passed
+       them on estimates.
+     - serious
+     - A route repair stage after detailed routing repairs on extracted
+       parasitics, 10% under the limits.
+     - signoff ``electrical``
+   * - Antenna into an SRAM address pin. One net stayed 0.8% over after
+       three diode rounds: its diodes sit far from the pin's small gate.
+     - serious
+     - The route repair stage buffers each failing SRAM input beside its
+       pin, as the B stepping's ECO did.
+     - signoff ``antenna``

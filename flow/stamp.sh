@@ -1,7 +1,8 @@
 #!/bin/bash
 # Content stamp: stamp.sh OUT FILE... [-- WORD...]
 # OUT is rewritten only when the hashes of the files or the words change, so
-# make rebuilds on content and not on dates.
+# make rebuilds on content and not on dates. Files are named without their
+# folders; a word may still hold a path.
 set -euo pipefail
 
 out=$1
@@ -17,7 +18,10 @@ for arg in "$@"; do
   elif [ $words = 1 ]; then
     echo "word $arg" >> "$next"
   else
-    sha256sum "$arg" >> "$next"
+    # the file's name without its folder, so that a build folder serves a
+    # checkout in another place
+    hash=$(sha256sum < "$arg")
+    echo "${hash%% *}  $(basename "$arg")" >> "$next"
   fi
 done
 

@@ -8,6 +8,7 @@
 #   repair_all_antennas: 1 to repair until no net fails the antenna check,
 #     0 (the default) to stop at the input's count less the buffered pins.
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] slew_fix.tcl]
 if {![info exists repair_slew_margin]} {
   set repair_slew_margin 0
 }
@@ -208,6 +209,12 @@ step_time snapshot $start
 set start [clock seconds]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 step_time repair_design $start
+# What repair_design left over the same target on the extracted wires: the
+# drivers one size up, or a buffer halfway where a driver is the largest.
+# 0.75 ns is the SDC's set_max_transition.
+set start [clock seconds]
+upsize_slew_drivers 0.75 $repair_slew_margin slow $reports $round
+step_time slew_drivers $start
 set start [clock seconds]
 repair_timing -setup -repair_tns 100 -max_buffer_percent 1
 step_time repair_setup $start

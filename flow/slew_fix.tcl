@@ -1,0 +1,170 @@
+# Slew repair on annotated parasitics: the driver of each signal net that
+# still has a pin over the slew target after repair_design is swapped for the
+# next larger cell of its family. On run r10's routed base, extracted,
+# repair_design left repair wire buffers and diodes on nets driven by cells
+# such as clkinv_4 at up to 0.82 ns, since it sizes on estimated wires
+# (EST-0027) rather than the extracted ones.
+
+# Pins over target_ns at the corner, read from report_check_types with the
+# design's slew limit lowered to the target for the report alone.
+proc slew_target_pins {limit_ns target_ns corner file} {
+  set_max_transition $target_ns [current_design]
+  report_check_types -max_slew -violators -corner $corner > $file
+  set_max_transition $limit_ns [current_design]
+  set pins {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      if {[lsearch -exact $pins $name] < 0} {
+        lappend pins $name
+      }
+    }
+  }
+  close $channel
+  return $pins
+}
+
+# The next larger cell of a driver's family, such as inv_4 for inv_2, or ""
+# where there is none or the cell is not of the form NAME_SIZE.
+proc next_size_up {master} {
+  global dont_use
+  if {![regexp {^(.+)_(\d+)$} $master -> family size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach cell [get_lib_cells -quiet ${family}_*] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $family]_(\\d+)\$" $name -> candidate]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && $candidate > $size && ($best eq "" || $candidate < $best_size)} {
+      set best $name
+      set best_size $candidate
+    }
+  }
+  return $best
+}
+
+# A driver that is already the largest of its family gets a buf_8 halfway
+# to its loads other than diodes. Up to three passes; returns
+# {swapped buffered left}, left being the pins still over
+# the target afterwards (clock nets, ports, macro outputs, the largest
+# sizes).
+proc upsize_slew_drivers {limit_ns margin_percent corner reports prefix} {
+  set target [expr {$limit_ns * (1.0 - $margin_percent / 100.0)}]
+  set block [ord::get_db_block]
+  set swapped 0
+  set buffered 0
+  set split_before {}
+  set left {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set pins [slew_target_pins $limit_ns $target $corner $reports/${prefix}_slew_pass_$pass.txt]
+    set drivers {}
+    set split_nets {}
+    set left {}
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+        if {$pin eq ""} {
+          utl::error FLW 81 "slew report names $name, which is neither a pin nor a port"
+        }
+        lappend left $name
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        lappend left $name
+        continue
+      }
+      set db_net [$block findNet [get_full_name $net]]
+      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+        lappend left $name
+        continue
+      }
+      set driver ""
+      foreach candidate [get_pins -quiet -of_objects $net] {
+        if {[get_property $candidate direction] eq "output"} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} {
+        lappend left $name
+        continue
+      }
+      set inst [get_cells -of_objects $driver]
+      set inst_name [get_full_name $inst]
+      if {[dict exists $drivers $inst_name]} {
+        continue
+      }
+      set master [get_property $inst ref_name]
+      set larger [next_size_up $master]
+      set db_inst [$block findInst $inst_name]
+      if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} {
+        lappend left $name
+        continue
+      }
+      if {$larger eq ""} {
+        # The largest size already: a buffer halfway to the loads, once, since
+        # the net's extracted wires no longer describe it after the split.
+        if {[dict exists $split_before [get_full_name $net]]} {
+          lappend left $name
+        } else {
+          dict set split_nets [get_full_name $net] $db_net
+        }
+        continue
+      }
+      dict set drivers $inst_name [list $master $larger]
+    }
+    if {![dict size $drivers] && ![dict size $split_nets]} {
+      break
+    }
+    dict for {net_name db_net} $split_nets {
+      dict set split_before $net_name 1
+      set loads {}
+      set sum_x 0
+      set sum_y 0
+      set driver_xy {}
+      foreach iterm [$db_net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {[$iterm isOutputSignal]} {
+          set driver_xy [list $x $y]
+        } elseif {[[$iterm getMTerm] getName] ne "DIODE"} {
+          lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          incr sum_x $x
+          incr sum_y $y
+        }
+      }
+      if {$driver_xy eq {} || ![llength $loads]} {
+        lappend left $net_name
+        continue
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set x [expr {([lindex $driver_xy 0] + $sum_x / double([llength $loads])) / 2.0 / $dbu}]
+      set y [expr {([lindex $driver_xy 1] + $sum_y / double([llength $loads])) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads -location [list $x $y] \
+        -buffer_name ${prefix}_slew_buffer_$buffered -net_name ${prefix}_slew_net_$buffered
+      puts [format "slew pass %d: buffer %s_slew_buffer_%d at (%.1f, %.1f) on %s" $pass $prefix $buffered $x $y $net_name]
+      incr buffered
+    }
+    dict for {inst_name sizes} $drivers {
+      replace_cell [get_cells $inst_name] [lindex $sizes 1]
+      puts "slew pass $pass: $inst_name [lindex $sizes 0] -> [lindex $sizes 1]"
+      incr swapped
+    }
+  }
+  set left [slew_target_pins $limit_ns $target $corner $reports/${prefix}_slew_left.txt]
+  puts [format "slew repair: %d drivers swapped, %d buffers, %d pins left over %.3f ns" $swapped $buffered \
+    [llength $left] $target]
+  foreach name $left {
+    puts "slew left: $name"
+  }
+  return [list $swapped $buffered $left]
+}

@@ -53,7 +53,7 @@ proc next_size_up {master} {
 }
 
 # A driver that is already the largest of its family gets a buf_8 halfway
-# to its loads other than diodes. Up to three passes; returns
+# to its loads, which it then drives, diodes included. Up to three passes; returns
 # {swapped buffered left}, left being the pins still over
 # the target afterwards (clock nets, ports, macro outputs, the largest
 # sizes).
@@ -84,7 +84,7 @@ proc upsize_slew_drivers {limit_ns margin_percent corner reports prefix} {
         lappend left $name
         continue
       }
-      set db_net [$block findNet [get_full_name $net]]
+      set db_net [sta::sta_to_db_net $net]
       if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
         lappend left $name
         continue
@@ -106,7 +106,7 @@ proc upsize_slew_drivers {limit_ns margin_percent corner reports prefix} {
       }
       set master [get_property $inst ref_name]
       set larger [next_size_up $master]
-      set db_inst [$block findInst $inst_name]
+      set db_inst [sta::sta_to_db_inst $inst]
       if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} {
         lappend left $name
         continue
@@ -117,45 +117,51 @@ proc upsize_slew_drivers {limit_ns margin_percent corner reports prefix} {
         if {[dict exists $split_before [get_full_name $net]]} {
           lappend left $name
         } else {
-          dict set split_nets [get_full_name $net] $db_net
+          dict set split_nets [get_full_name $net] $net
         }
         continue
       }
-      dict set drivers $inst_name [list $master $larger]
+      dict set drivers $inst_name [list $master $larger $inst]
     }
     if {![dict size $drivers] && ![dict size $split_nets]} {
       break
     }
-    dict for {net_name db_net} $split_nets {
+    dict for {net_name net} $split_nets {
       dict set split_before $net_name 1
       set loads {}
       set sum_x 0
       set sum_y 0
       set driver_xy {}
-      foreach iterm [$db_net getITerms] {
-        lassign [$iterm getAvgXY] ok x y
-        if {[$iterm isOutputSignal]} {
+      set counted 0
+      foreach pin [get_pins -quiet -of_objects $net] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        if {[get_property $pin direction] eq "output"} {
           set driver_xy [list $x $y]
-        } elseif {[[$iterm getMTerm] getName] ne "DIODE"} {
-          lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-          incr sum_x $x
-          incr sum_y $y
+        } else {
+          # Diodes go with the loads, since they lie along the far wire
+          # that they protect, but do not pull the buffer towards them.
+          lappend loads $pin
+          if {[get_property $pin lib_pin_name] ne "DIODE"} {
+            incr sum_x $x
+            incr sum_y $y
+            incr counted
+          }
         }
       }
-      if {$driver_xy eq {} || ![llength $loads]} {
+      if {$driver_xy eq {} || !$counted} {
         lappend left $net_name
         continue
       }
       set dbu [$block getDbUnitsPerMicron]
-      set x [expr {([lindex $driver_xy 0] + $sum_x / double([llength $loads])) / 2.0 / $dbu}]
-      set y [expr {([lindex $driver_xy 1] + $sum_y / double([llength $loads])) / 2.0 / $dbu}]
+      set x [expr {([lindex $driver_xy 0] + $sum_x / double($counted)) / 2.0 / $dbu}]
+      set y [expr {([lindex $driver_xy 1] + $sum_y / double($counted)) / 2.0 / $dbu}]
       insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads -location [list $x $y] \
         -buffer_name ${prefix}_slew_buffer_$buffered -net_name ${prefix}_slew_net_$buffered
       puts [format "slew pass %d: buffer %s_slew_buffer_%d at (%.1f, %.1f) on %s" $pass $prefix $buffered $x $y $net_name]
       incr buffered
     }
     dict for {inst_name sizes} $drivers {
-      replace_cell [get_cells $inst_name] [lindex $sizes 1]
+      replace_cell [lindex $sizes 2] [lindex $sizes 1]
       puts "slew pass $pass: $inst_name [lindex $sizes 0] -> [lindex $sizes 1]"
       incr swapped
     }

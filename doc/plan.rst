@@ -881,3 +881,19 @@ the repair at global route had not finished its first tenth of the nets
 after 28 minutes in run r09. Hold is
 repaired with a 0.05 ns margin over the SDC's 0.05 ns uncertainty at both
 corners.
+
+The estimates still pass some nets that extraction fails: run r10 read 39
+pins outside the clock tree over the slew limit (at most 0.86 ns) and one
+net into an SRAM address pin over the antenna ratio. A route repair stage
+therefore follows detailed routing. The routed wires are extracted with
+the kit's OpenRCX rules (the maximum rules for the slow corner, the minimum
+rules for the fast one), each in an OpenROAD session of its own, and one
+repair round reads them: ``repair_design`` 10% below the limits, then the
+driver of each net still over 0.675 ns one size up, or a ``buf_8`` halfway
+to the loads where the driver is the largest of its family; hold repair at
+the 0.05 ns margin; a ``buf_2`` beside each SRAM input that fails the
+antenna check; then placement of the changed cells alone, routing of the
+changed nets and antenna repair until no net fails. On run r10's routed
+database the extraction read setup +0.678 ns and hold +0.034 ns, against
+sign-off's +0.675 ns and +0.026 ns. The B stepping's ECO rounds use the
+same round, 5% below the slew limit, on sign-off's own extraction.

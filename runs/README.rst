@@ -121,6 +121,15 @@ Runs
      - 0 (32.70% of the routing resources used)
      - 0 router violations; DRC and LVS clean; 1 antenna net (0.8% over) in the base, 0 in the B stepping
      - 50.7% utilization; ECO touched 68 cells (0.043%)
+   * - r11 (r10's placement, make -j2 signoff from the clock tree stage)
+     - f5f4cb9 with 1ed1627's slew repair (4438f06)
+     - GDS of both revisions; sign-off of the base reached 25 checks at the stop
+     - +0.931 routed and extracted; +0.58 after global-route repair
+     - 0.00
+     - +0.054 routed and extracted, fast corner
+     - 0 (32.72% of the routing resources used)
+     - 0 router violations; LVS clean, DRC not reached; 0 antenna nets; 32 slew pins and one SRAM pin over its capacitance limit
+     - 51% utilization; ECO touched 4 cells
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::
@@ -173,3 +182,9 @@ A rehearsal of ``.ci/run`` on a clean clone of commit 281b4a1 with an empty
 HOME passed in 1,758 s, held to six cores beside the end of run r10's
 sign-off runs: lock, design, bench (16 of 16), coverage, mutants, the flow
 through detailed placement, the early sign-off and the floorplan check.
+
+A rehearsal of ``.ci/run`` on a clean clone of commit 061f047 with an empty
+HOME passed in 1,201 s, run at the lowest priority beside run r11's
+sign-off and ECO round: lock, design, bench (16 of 16), coverage, mutants,
+the flow through detailed placement with 6a1512c's stamps, the early
+sign-off and the floorplan check (82 passed, 0 failed).

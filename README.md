@@ -9,25 +9,26 @@ in. It is one flat level, `ace`, in SystemVerilog, taken to GDS in sky130
 with the sky130_fd_sc_hd cells and ten of the kit's SRAM macros, at
 79.4 MHz in the base revision and 82.5 MHz in the B stepping.
 
-![Routed layout, run r10: store, grid and accumulator macros in two rows, logic in the band](runs/r10_routed.png)
+![Routed layout, run r11: store, grid and accumulator macros in two rows, logic in the band](runs/r11_routed.png)
 
-The block is not signed off. Run r10 (`runs/r10_clean_signoff.rst`) built
-both revisions from a clean checkout of commit 9321dbb with `make -j2
-signoff`: synthesis to GDS in 2 h 42 min, the whole sign-off of the base in
-both modes, and the B stepping's ECO round with its own sign-off. The base
-meets setup and hold at every corner in both modes (+0.675 ns setup at the
-slow corner, +0.026 ns hold at the fast one), passes the clocks check with
-the clock tree designed by script, and passes DRC, LVS, routing, IR drop and
-the function checks. Its sign-off verdict was SIGNOFF FAIL: three rows of
-the pending list had nothing left under them (rtl, slack and clocks, now
-removed) and the recorded figures had moved since r07 (record). Open are
-one antenna net into an SRAM address pin (0.8% over) and 236 pins over the
-slew limit, 197 of them on the tap, sub-tap and H-tree nets of the clock tree; the clock
-tree's own targets (insertion 3.3 ns, skew 0.7 ns) are missed on the third
-attempt (4.61 ns, 1.06 ns). The B stepping's ECO touched 68 cells (0.043%)
-and buffered the antenna net at its pin; its sign-off passed slack at
-82.5 MHz and 21 other checks before the machine ran out of memory and
-ended it. Every open item is in `signoff/pending` with its figure and
+The block is not signed off. Run r11 (`runs/r11_tree_and_route_repair.rst`)
+rebuilt the base from the clock tree stage on, on run r10's placement, with
+the designed clock tree's trunk, second level and taps doubled and a route
+repair stage after detailed routing (commit f5f4cb9 with the slew repair of
+1ed1627). Its sign-off in both modes passed slack (+0.931 ns setup at the
+slow corner, +0.054 ns hold at the fast one), clocks, antenna, LVS, IR
+drop, power and the function checks. Its verdict is not in: at the stop,
+drc, routing, goals and record were still running, antenna failed only on
+r10's pending row (now removed), and electrical stands open with 32 slew
+pins, none of them in the clock tree (r10: 236), and one SRAM read data
+pin over its capacitance limit; the causes and the fixes made since
+(e94655e and later) are in the run record. The clock tree's own targets
+(insertion 3.3 ns, skew 0.7 ns) stay missed: 3.677 ns and 0.828 ns routed
+(r10: 4.610 ns and 1.063 ns). The last whole sign-off with a verdict is run
+r10's (`runs/r10_clean_signoff.rst`), SIGNOFF FAIL. The B stepping's ECO
+round on r11's base (r11-e1) found no failing path at 12.121 ns on
+sign-off's extraction and touched 4 cells; its sign-off was still running
+at the stop. Every open item is in `signoff/pending` with its figure and
 cause.
 
 ## Targets and results
@@ -37,9 +38,9 @@ beside them; runs are recorded in `runs/`.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | +0.675 ns routed and extracted, both modes; +3.666 ns typical, +4.785 ns fast | r10, 9321dbb, whole sign-off run |
+| core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | +0.931 ns routed and extracted, functional mode; +3.691 ns typical, +4.798 ns fast; slack 36 of 36 items in both modes | r11 sign-off (r10: +0.675 ns) |
 | core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | +0.202 ns routed and extracted at the slow corner, both modes; hold +0.050 ns at the fast corner; the base alone already read +0.202 ns at 12.121 ns, and the ECO round fixed hold margin, slew and the antenna net | r10 ECO round r10-e1, whole `ace-eco` sign-off (slack 36 of 36) |
-| hold, every corner | not negative, 50 ps uncertainty | +0.026 ns at the fast corner, +0.046 ns typical, +0.182 ns slow, both modes | r10, whole sign-off run |
+| hold, every corner | not negative, 50 ps uncertainty | +0.054 ns at the fast corner, +0.099 ns typical, +0.234 ns slow, both modes | r11 sign-off (r10: +0.026 ns fast) |
 | fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run | r10, whole sign-off run (bench) |
 | throughput | at most 46,820 cycles a symbol | 43,429 | r10, testbench workload |
 | cell count | about 36,000 (plan); 137,000 planned in the limits, the first synthesis at two lanes | 136,862 synthesized at two lanes (132,864 without buffers and ties); the size check passes; 158,469 placed standard cells | r10 |
@@ -48,19 +49,19 @@ beside them; runs are recorded in `runs/`.
 | testbench | every run passes | 12 runs, 16 of 16 items; gate-level 24 of 24 on the synthesized and final netlists | r10, whole sign-off run |
 | coverage | 90% of lines and branches | 100% of lines (1,737), 100% of branches (993) | r10, whole sign-off run |
 | mutants | 85% of 30, and 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic (95%) | r10, whole sign-off run |
-| clock insertion delay | at most 3.3 ns, slow corner | core_clk 4.610 ns (earliest 3.547 ns), SRAM clock pins 3.67 to 4.34 ns; axil_clk 3.817 ns; missed on the third attempt | `scripts/clock_tree.sh`, r10 final |
-| clock skew | at most 0.7 ns over every sink | core_clk 1.063 ns; axil_clk 0.040 ns, its mean 0.40 ns before the core mean; missed on the third attempt | `scripts/clock_tree.sh`, r10 final |
-| clock slew and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | clocks check passes: worst 148 ps at typical (at most 150); core_clk port registers at most 0.296 ns from the mean at the slow corner in functional mode (at most 0.5), axil_clk 0.018 ns | r10, whole sign-off run |
-| electrical | slew 0.75 ns, Liberty capacitance and fanout | 236 pins over the slew limit at the slow corner, 197 of them on tap, sub-tap and H-tree nets of the clock tree (worst 0.962 ns); no capacitance or fanout miss | r10, whole sign-off run |
-| scan chains | eight, seven on core_clk and one on axil_clk | eight chains, seven of 1,621 or 1,622 flops on clk and one of 135 on axil_clk; every chain shifts (10 of 10 items) | `scripts/scan_shift.sh`, r10 final netlist |
+| clock insertion delay | at most 3.3 ns, slow corner | core_clk 3.677 ns (earliest 2.849 ns), SRAM clock pins 2.93 to 3.35 ns; axil_clk 2.968 ns; missed on the third attempt and its revision (r10: 4.610 ns) | `scripts/clock_tree.sh`, r11 final |
+| clock skew | at most 0.7 ns over every sink | core_clk 0.828 ns; axil_clk 0.041 ns, its mean 0.32 ns before the core mean; missed (r10: 1.063 ns) | `scripts/clock_tree.sh`, r11 final |
+| clock slew and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | clocks check passes, 16 of 16 items; core_clk stream port registers at most 0.126 ns from the core mean at the slow corner | r11 sign-off; `scripts/clock_tree.sh`, r11 final |
+| electrical | slew 0.75 ns, Liberty capacitance and fanout | 32 pins over the slew limit at the slow corner, none in the clock tree (worst 1.05 ns, on a scan_enable branch behind a buffer of the route repair); one SRAM read data pin at 50.4 fF against 27.56 fF; no fanout miss (r10: 236 slew pins, 197 in the clock tree) | r11 sign-off |
+| scan chains | eight, seven on core_clk and one on axil_clk | eight chains, seven of 1,621 or 1,622 flops on clk and one of 135 on axil_clk; every chain shifts (10 of 10 items) | `scripts/scan_shift.sh`, r11 final netlist |
 | known outputs after reset | no control output unknown | all 16 outputs known after both reset lengths and a STATUS read completes, 34 of 34 items, on the synthesized and the final netlist | `scripts/xcheck.sh`, r10 |
-| global routing | no overflow | 0 overflow, 32.70% of resources | r10 |
-| detailed routing | no violation | 0 router violations; routing 6 of 6; 1 net over the antenna ratio (0.8%, into an SRAM address pin) | r10 |
-| DRC and LVS | clean | DRC 0 violations (236 KLayout rules); LVS 716,354 instances, 151,472 nets, 206 ports, 0 faults | r10, whole sign-off run |
-| static IR drop | at most 3% per rail | VDD 0.567% (10.2 mV), VSS 0.561% (10.1 mV), typical corner, fed at the 280 met5 supply pin shapes on the west and east edges | r10, whole sign-off run |
-| power | reported | 157.5 mW on the workload at typical, 74.7 mW of it in the SRAMs, 24.3 mW in the clock | r10, whole sign-off run |
+| global routing | no overflow | 0 overflow, 32.72% of resources | r11 (r10: 32.70%) |
+| detailed routing | no violation | 0 router violations; no net over the antenna ratio, the antenna check passing on every item but r10's stale pending row | r11 |
+| DRC and LVS | clean | DRC 0 violations (236 KLayout rules); LVS 716,354 instances, 151,472 nets, 206 ports, 0 faults; r11: LVS passes (11 of 11 items), DRC still running at the stop | r10, whole sign-off run; r11 |
+| static IR drop | at most 3% per rail | VDD 0.567% (10.2 mV), VSS 0.561% (10.1 mV), typical corner, fed at the 280 met5 supply pin shapes on the west and east edges; r11 passes (2 of 2 items) | r10, whole sign-off run; r11 |
+| power | reported | 157.5 mW on the workload at typical, 74.7 mW of it in the SRAMs, 24.3 mW in the clock; r11 passes (4 of 4 items) | r10, whole sign-off run; r11 |
 | instance share of the ECO | at most 3% | 68 of 158,469 standard cells (0.043%): 9 resized, 59 added | `scripts/eco_share.tcl`, r10 ECO |
-| sign-off | SIGNOFF PASS in both modes | base: SIGNOFF FAIL on three stale pending rows (rtl, slack, clocks, each passing) and on record; antenna and electrical open. B stepping: no verdict, the `ace-eco` run was killed by the OOM killer after 64 minutes on a crowded machine, with 22 checks passed (slack, clocks, antenna, rtl, lvs among them), frozen failed on its except list and power and ir on the workload's period (both fixed since, each fix seen passing its checks alone: frozen, power at 162.3 mW and ir), electrical open, and routing, drc, goals and record not reached | r10 |
+| sign-off | SIGNOFF PASS in both modes | r11 base: no verdict at the stop; 23 checks passed, antenna failed only on r10's stale pending row, electrical open (32 slew pins, one SRAM pin over capacitance), drc, routing, goals, record, levels and faults still running. r10 base: SIGNOFF FAIL on three stale pending rows (rtl, slack, clocks, each passing) and on record; antenna and electrical open. B stepping: no verdict yet; r10's `ace-eco` run was killed by the OOM killer, and r11's was still running at the stop | r11, r10 |
 
 The whole `signoff run signoff/ace.toml` ran on run r10's final database
 in both modes and at every corner, from `make -j2 signoff`

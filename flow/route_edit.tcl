@@ -6,7 +6,10 @@
 #   repair_rcx_rules: the OpenRCX rules of the closing extraction (the
 #     platform's unless set);
 #   repair_all_antennas: 1 to repair until no net fails the antenna check,
-#     0 (the default) to stop at the input's count less the buffered pins.
+#     0 (the default) to stop at the input's count less the buffered pins;
+#   repair_design_first: 0 to leave out repair_design, whose new buffers
+#     are sized on wire-load estimates, and repair slew by driver sizing and
+#     split buffers alone (1 unless set).
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] slew_fix.tcl]
 if {![info exists repair_slew_margin]} {
@@ -20,6 +23,9 @@ if {![info exists repair_rcx_rules]} {
 }
 if {![info exists repair_all_antennas]} {
   set repair_all_antennas 0
+}
+if {![info exists repair_design_first]} {
+  set repair_design_first 1
 }
 
 set round [file rootname [file tail $::env(STAGE_OUT)]]
@@ -206,14 +212,17 @@ step_time snapshot $start
 # slew, capacitance and fanout, then setup and hold
 # A buffer limit of 1% of the cells for each repair keeps the round's changes
 # well inside the 3% that the ECO may touch.
-set start [clock seconds]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-step_time repair_design $start
+if {$repair_design_first} {
+  set start [clock seconds]
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  step_time repair_design $start
+}
 # What repair_design left over the same target on the extracted wires: the
 # drivers one size up, or a buffer halfway where a driver is the largest.
 # 0.75 ns is the SDC's set_max_transition.
 set start [clock seconds]
 upsize_slew_drivers 0.75 $repair_slew_margin slow $reports $round
+puts "$round: [buffer_macro_outputs slow $reports $round] buffers at macro outputs over their capacitance limit"
 step_time slew_drivers $start
 set start [clock seconds]
 repair_timing -setup -repair_tns 100 -max_buffer_percent 1

@@ -174,3 +174,49 @@ proc upsize_slew_drivers {limit_ns margin_percent corner reports prefix} {
   }
   return [list $swapped $buffered $left]
 }
+
+# Macro outputs over their capacitance limit at the corner: a buf_4 beside
+# each such pin, 6 um outside the macro's edge, takes the net's loads, so
+# that the macro drives only the short net to it. In run r11 the router
+# took an SRAM read data net 120 um along the macro's crowded pin edge, and
+# the pin drove 50.4 fF against 27.56 fF. Returns the number of buffers.
+proc buffer_macro_outputs {corner reports prefix} {
+  set file $reports/${prefix}_macro_capacitance.txt
+  report_check_types -max_capacitance -violators -corner $corner > $file
+  set names {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      if {[lsearch -exact $names $name] < 0} {
+        lappend names $name
+      }
+    }
+  }
+  close $channel
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [$iterm getAvgXY] ok x y
+    if {$y < ([$box yMin] + [$box yMax]) / 2} {
+      set y [expr {[$box yMin] - 6 * $dbu}]
+    } else {
+      set y [expr {[$box yMax] + 6 * $dbu}]
+    }
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts "macro output buffer at $name ($location) on net [get_full_name [get_nets -of_objects $pin]]"
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -location $location \
+      -buffer_name ${prefix}_macro_out_buffer_$count -net_name ${prefix}_macro_out_net_$count
+    incr count
+  }
+  return $count
+}

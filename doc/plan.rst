@@ -888,12 +888,15 @@ net into an SRAM address pin over the antenna ratio. A route repair stage
 therefore follows detailed routing. The routed wires are extracted with
 the kit's OpenRCX rules (the maximum rules for the slow corner, the minimum
 rules for the fast one), each in an OpenROAD session of its own, and one
-repair round reads them: ``repair_design`` 10% below the limits, then the
-driver of each net still over 0.675 ns one size up, or a ``buf_8`` halfway
-to the loads where the driver is the largest of its family; hold repair at
-the 0.05 ns margin; a ``buf_2`` beside each SRAM input that fails the
-antenna check; then placement of the changed cells alone, routing of the
-changed nets and antenna repair until no net fails. On run r10's routed
+repair round reads them: the driver of each net over 0.675 ns one size up,
+or a ``buf_8`` halfway to the loads where the driver is the largest of its
+family; a ``buf_4`` beside each SRAM output over its capacitance limit;
+hold repair at the 0.05 ns margin; a ``buf_2`` beside each SRAM input that
+fails the antenna check; then placement of the changed cells alone,
+routing of the changed nets and antenna repair until no net fails. The
+round leaves out ``repair_design``, whose buffers are sized on wire-load
+estimates: in run r11 two of them read 0.84 and 1.05 ns once routed. On run r10's routed
 database the extraction read setup +0.678 ns and hold +0.034 ns, against
 sign-off's +0.675 ns and +0.026 ns. The B stepping's ECO rounds use the
-same round, 5% below the slew limit, on sign-off's own extraction.
+same round, with ``repair_design``, 5% below the slew limit, on sign-off's
+own extraction.

@@ -338,10 +338,11 @@ Findings
 - The route repair stage left no antenna net and cleared r10's wire
   buffers, but its ``repair_design`` inserted two buffers that came out
   worse once routed, and its driver sizing missed a net whose name holds
-  brackets. e94655e mends the second. For the first, the stage should
-  size only existing drivers and split nets at the largest driver, which
-  see the extracted wires; that change is not made yet.
+  brackets. e94655e mends the second. For the first, fa3259e leaves
+  ``repair_design`` out of the base's round, which then sizes drivers and
+  splits nets on the extracted wires alone; no routed run has used it yet.
 - An SRAM read data net can detour along the crowded pin edge after
   routing. A buffer beside the macro output, as the stage already places
-  beside failing SRAM inputs, would hold the macro's load to the short
-  net; not made yet.
+  beside failing SRAM inputs, holds the macro's load to the short net:
+  fa3259e adds it, and the stage's first steps on r11's database put one
+  at ``dout1[0]`` (scratch run, not routed).

@@ -123,12 +123,12 @@ Runs
      - 50.7% utilization; ECO touched 68 cells (0.043%)
    * - r11 (r10's placement, make -j2 signoff from the clock tree stage)
      - f5f4cb9 with 1ed1627's slew repair (4438f06)
-     - GDS of both revisions; sign-off of the base reached 25 checks at the stop
+     - GDS of both revisions; whole sign-off of the base (SIGNOFF FAIL: stale antenna row, record, electrical open)
      - +0.931 routed and extracted; +0.58 after global-route repair
      - 0.00
      - +0.054 routed and extracted, fast corner
      - 0 (32.72% of the routing resources used)
-     - 0 router violations; LVS clean, DRC not reached; 0 antenna nets; 32 slew pins and one SRAM pin over its capacitance limit
+     - 0 router violations; DRC and LVS clean; 0 antenna nets; 32 slew pins and one SRAM pin over its capacitance limit
      - 51% utilization; ECO touched 4 cells
 
 r03 is a second placement of the same RTL and synthesis settings as r02,

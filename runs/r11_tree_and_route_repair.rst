@@ -204,7 +204,13 @@ The base: sign-off
 ------------------
 
 ``signoff run signoff/ace.toml -j 8`` from make, with the pending list of
-f5f4cb9 (which still held r10's antenna and electrical rows).
+f5f4cb9 (which still held r10's antenna and electrical rows), 97 minutes::
+
+  SIGNOFF FAIL ace (not signed off): 26 passed; failed: antenna, record; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Power 157.8 mW on the workload at typical; IR drop 0.558% on VDD and
+0.555% on VSS; clocks: worst register clock pin 145.6 ps at typical (at
+most 150), core_clk port registers at most 0.300 ns from the mean.
 
 .. list-table::
    :header-rows: 1
@@ -212,21 +218,21 @@ f5f4cb9 (which still held r10's antenna and electrical rows).
    * - Check
      - Result
      - Figure or cause
-   * - design, size, structure, equiv, bench, coverage, parasitics, placement, gatesim, rtl, grid, lvs, mutants, power, crossings, macros, slack, corners, ir, constrained, exceptions, clocks, sdc
+   * - design, size, structure, equiv, bench, coverage, parasitics, placement, gatesim, rtl, grid, lvs, mutants, power, crossings, macros, slack, corners, ir, constrained, exceptions, clocks, sdc, routing, drc, goals
      - pass
-     - slack 36 of 36; clocks 16 of 16; gatesim 24 of 24; lvs 11 of 11; rtl 7 of 7
+     - slack 36 of 36; clocks 16 of 16; gatesim 24 of 24; lvs 11 of 11; rtl 7 of 7; routing 6 of 6 (0 violations, opens or shorts); drc 236 KLayout rules, 0 violations; goals 5 of 5
    * - antenna
      - pass, reported FAIL
      - no net over the ratio; the one failing item is r10's pending row ("nothing fails under the pending row ace:antenna: remove the row"), now removed
    * - electrical
      - open
      - 32 pins over the slew limit at the slow corner in both modes, none in the clock tree; one SRAM output over its capacitance limit at every corner (below)
-   * - lock, frozen, rebuilt
+   * - record
+     - fail
+     - setup slack +0.931 ns against r10's recorded +0.675 ns, and 1,304 excepted endpoints against 1,244; not recorded again, since r11 is not the release run
+   * - lock, frozen, rebuilt, levels, faults
      - not applicable
      - no lock folder beside the checkout; nothing frozen in the base; no committed view to rebuild
-   * - drc, routing, goals, record, levels, faults
-     - not reached at the stop
-     - still running when the work was landed
 
 Timing of the base, read from the sign-off run's reports (routed and
 extracted, worst over the reported paths of every group):

@@ -15,14 +15,14 @@ The block is not signed off. Run r11 (`runs/r11_tree_and_route_repair.rst`)
 rebuilt the base from the clock tree stage on, on run r10's placement, with
 the designed clock tree's trunk, second level and taps doubled and a route
 repair stage after detailed routing (commit f5f4cb9 with the slew repair of
-1ed1627). Its sign-off in both modes passed slack (+0.931 ns setup at the
-slow corner, +0.054 ns hold at the fast one), clocks, antenna, LVS, IR
-drop, power and the function checks. Its verdict is not in: at the stop,
-drc, routing, goals and record were still running, antenna failed only on
-r10's pending row (now removed), and electrical stands open with 32 slew
-pins, none of them in the clock tree (r10: 236), and one SRAM read data
-pin over its capacitance limit; the causes and the fixes made since
-(e94655e and later) are in the run record. The clock tree's own targets
+1ed1627). Its sign-off in both modes gave SIGNOFF FAIL with 26 checks
+passed, among them slack (+0.931 ns setup at the slow corner, +0.054 ns
+hold at the fast one), clocks, DRC, LVS, routing, IR drop, power and the
+function checks. antenna failed only on r10's pending row (no net fails;
+the row is now removed), record on two figures that moved since r10, and
+electrical stands open with 32 slew pins, none of them in the clock tree
+(r10: 236), and one SRAM read data pin over its capacitance limit; the causes and the fixes made since
+(e94655e and fa3259e, not yet run through routing) are in the run record. The clock tree's own targets
 (insertion 3.3 ns, skew 0.7 ns) stay missed: 3.677 ns and 0.828 ns routed
 (r10: 4.610 ns and 1.063 ns). The last whole sign-off with a verdict is run
 r10's (`runs/r10_clean_signoff.rst`), SIGNOFF FAIL. The B stepping's ECO
@@ -57,11 +57,11 @@ beside them; runs are recorded in `runs/`.
 | known outputs after reset | no control output unknown | all 16 outputs known after both reset lengths and a STATUS read completes, 34 of 34 items, on the synthesized and the final netlist | `scripts/xcheck.sh`, r10 |
 | global routing | no overflow | 0 overflow, 32.72% of resources | r11 (r10: 32.70%) |
 | detailed routing | no violation | 0 router violations; no net over the antenna ratio, the antenna check passing on every item but r10's stale pending row | r11 |
-| DRC and LVS | clean | DRC 0 violations (236 KLayout rules); LVS 716,354 instances, 151,472 nets, 206 ports, 0 faults; r11: LVS passes (11 of 11 items), DRC still running at the stop | r10, whole sign-off run; r11 |
-| static IR drop | at most 3% per rail | VDD 0.567% (10.2 mV), VSS 0.561% (10.1 mV), typical corner, fed at the 280 met5 supply pin shapes on the west and east edges; r11 passes (2 of 2 items) | r10, whole sign-off run; r11 |
-| power | reported | 157.5 mW on the workload at typical, 74.7 mW of it in the SRAMs, 24.3 mW in the clock; r11 passes (4 of 4 items) | r10, whole sign-off run; r11 |
+| DRC and LVS | clean | DRC 0 violations (236 KLayout rules); LVS 716,354 instances, 151,472 nets, 206 ports, 0 faults; r11: DRC 0 violations, LVS passes (11 of 11 items) | r10, whole sign-off run; r11 |
+| static IR drop | at most 3% per rail | VDD 0.567% (10.2 mV), VSS 0.561% (10.1 mV), typical corner, fed at the 280 met5 supply pin shapes on the west and east edges; r11: VDD 0.558%, VSS 0.555% | r10, whole sign-off run; r11 |
+| power | reported | 157.5 mW on the workload at typical, 74.7 mW of it in the SRAMs, 24.3 mW in the clock; r11: 157.8 mW | r10, whole sign-off run; r11 |
 | instance share of the ECO | at most 3% | 68 of 158,469 standard cells (0.043%): 9 resized, 59 added | `scripts/eco_share.tcl`, r10 ECO |
-| sign-off | SIGNOFF PASS in both modes | r11 base: no verdict at the stop; 23 checks passed, antenna failed only on r10's stale pending row, electrical open (32 slew pins, one SRAM pin over capacitance), drc, routing, goals, record, levels and faults still running. r10 base: SIGNOFF FAIL on three stale pending rows (rtl, slack, clocks, each passing) and on record; antenna and electrical open. B stepping: no verdict yet; r10's `ace-eco` run was killed by the OOM killer, and r11's was still running at the stop | r11, r10 |
+| sign-off | SIGNOFF PASS in both modes | r11 base: SIGNOFF FAIL, 26 checks passed, antenna failed only on r10's stale pending row (0 nets fail), record on two moved figures, electrical open (32 slew pins, one SRAM pin over capacitance). r10 base: SIGNOFF FAIL on three stale pending rows and on record; antenna and electrical open. B stepping: no verdict yet; r10's `ace-eco` run was killed by the OOM killer, and r11's was still running at the stop | r11, r10 |
 
 The whole `signoff run signoff/ace.toml` ran on run r10's final database
 in both modes and at every corner, from `make -j2 signoff`

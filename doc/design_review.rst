@@ -365,7 +365,8 @@ it was routed.
      - Two trunk inverters, two second-level inverters at each place and
        two tap inverters at each place, each driving half the loads
        (plan, section Clock tree). The stages stay seven.
-     - signoff ``electrical``, ``scripts/clock_tree.sh``
+     - signoff ``electrical``, ``scripts/clock_tree.sh``; run r11: no
+       tree pin over the limit, core_clk 2.849 to 3.677 ns
    * - Slew outside the tree, routed. 39 pins (repair wire buffers,
        antenna diodes, engine logic, one SRAM ``csb0``) were over the
        limit by up to 0.11 ns, after the global-route repair had passed
@@ -373,10 +374,12 @@ it was routed.
      - serious
      - A route repair stage after detailed routing repairs on extracted
        parasitics, 10% under the limits.
-     - signoff ``electrical``
+     - signoff ``electrical``; run r11: 32 pins, behind the stage's own
+       estimated buffers and one net that its lookup missed, both since
+       changed (run record r11)
    * - Antenna into an SRAM address pin. One net stayed 0.8% over after
        three diode rounds: its diodes sit far from the pin's small gate.
      - serious
      - The route repair stage buffers each failing SRAM input beside its
        pin, as the B stepping's ECO did.
-     - signoff ``antenna``
+     - signoff ``antenna``; run r11: no net fails

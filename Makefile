@@ -222,6 +222,11 @@ signoff-early: $(OUT)/synth/ace.v
 # their own, since make -n runs such lines.
 FAILED := $(SIGNOFF_OUT)/failed
 
+# SIGNOFF_RECORD=--record makes the whole sign-off runs of both revisions
+# write their figures to runs/signoff.csv (the release run); by default the
+# record check compares the run with the committed file.
+SIGNOFF_RECORD ?=
+
 # Both revisions: the base checks, and the ECO with its own checks. With
 # make -j2 they run side by side once the base is final; the ECO extracts its
 # own parasitics, so it does not wait for the base sign-off.
@@ -232,7 +237,7 @@ signoff: signoff-base signoff-b
 signoff-base: $(FINAL)/ace.gds
 	mkdir -p $(SIGNOFF_OUT)
 	: > $(SIGNOFF_OUT)/failed-base
-	signoff run signoff/ace.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ace || echo ace >> $(SIGNOFF_OUT)/failed-base
+	signoff run signoff/ace.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/ace || echo ace >> $(SIGNOFF_OUT)/failed-base
 	signoff run signoff/ace.toml -j $(NUM_CORES) -D period=12.121 --only parasitics,slack \
 	  --out $(SIGNOFF_OUT)/ace-12.121 || echo ace-12.121 >> $(SIGNOFF_OUT)/failed-base
 	NUM_CORES=$(NUM_CORES) VIEWS=$(VIEWS) scripts/clock_tree.sh || echo clock_tree >> $(SIGNOFF_OUT)/failed-base

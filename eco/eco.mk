@@ -62,5 +62,5 @@ signoff-eco: $(ECO)/ace.gds
 	  EXCEPT=$(ECO)/frozen_except.toml \
 	  openroad -exit -no_init -no_splash -threads 1 scripts/eco_share.tcl \
 	  2>&1 | tee $(ECO)/logs/eco_share.log || status=1; \
-	signoff run signoff/ace_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ace-eco || status=1; \
+	signoff run signoff/ace_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/ace-eco || status=1; \
 	exit $$status

@@ -889,11 +889,13 @@ therefore follows detailed routing. The routed wires are extracted with
 the kit's OpenRCX rules (the maximum rules for the slow corner, the minimum
 rules for the fast one), each in an OpenROAD session of its own, and one
 repair round reads them: the driver of each net over 0.675 ns one size up,
-or a ``buf_8`` halfway to the loads where the driver is the largest of its
-family; a ``buf_4`` beside each SRAM output over its capacitance limit;
+or a ``buf_16`` halfway to the loads where the driver is the largest of its
+family (run r12's ``buf_8`` split buffers read 0.877 and 0.765 ns once
+routed); a ``buf_4`` beside each SRAM output over its capacitance limit;
 hold repair at the 0.05 ns margin; a ``buf_2`` beside each SRAM input that
 fails the antenna check; then placement of the changed cells alone,
-routing of the changed nets and antenna repair until no net fails. The
+routing of the changed nets and antenna repair until no net fails; the
+round's closing report lists the pins over 0.75 ns on its own extraction. The
 round leaves out ``repair_design``, whose buffers are sized on wire-load
 estimates: in run r11 two of them read 0.84 and 1.05 ns once routed. On run r10's routed
 database the extraction read setup +0.678 ns and hold +0.034 ns, against

@@ -329,5 +329,12 @@ step_time write $start
 set start [clock seconds]
 extract_corners $::env(BUILD)/${round}.spef
 report_round_timing after
+# Slew on the round's own extraction, against the SDC's 0.75 ns: the round's
+# new buffers were sized before their nets had wires.
+set slew_after [slew_target_pins 0.75 0.75 slow $reports/${round}_after_slew_slow.txt]
+puts "after slew slow: [llength $slew_after] pins over 0.750 ns"
+foreach name $slew_after {
+  puts "after slew over: $name"
+}
 report_design_area
 step_time report_after $start

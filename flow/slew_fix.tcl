@@ -52,8 +52,12 @@ proc next_size_up {master} {
   return $best
 }
 
-# A driver that is already the largest of its family gets a buf_8 halfway
-# to its loads, which it then drives, diodes included. Up to three passes; returns
+# A driver that is already the largest of its family gets a buf_16 halfway
+# to its loads, which it then drives, diodes included. In run r12 the split
+# buffers were buf_8, sized before their nets had wires: two of them read
+# 0.877 and 0.765 ns at their far loads once routed and extracted by
+# sign-off, and 0.649 and 0.565 ns as buf_16 on the same wires (scratch run
+# of r12's final database on sign-off's slow extraction). Up to three passes; returns
 # {swapped buffered left}, left being the pins still over
 # the target afterwards (clock nets, ports, macro outputs, the largest
 # sizes).
@@ -155,7 +159,7 @@ proc upsize_slew_drivers {limit_ns margin_percent corner reports prefix} {
       set dbu [$block getDbUnitsPerMicron]
       set x [expr {([lindex $driver_xy 0] + $sum_x / double($counted)) / 2.0 / $dbu}]
       set y [expr {([lindex $driver_xy 1] + $sum_y / double($counted)) / 2.0 / $dbu}]
-      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads -location [list $x $y] \
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $loads -location [list $x $y] \
         -buffer_name ${prefix}_slew_buffer_$buffered -net_name ${prefix}_slew_net_$buffered
       puts [format "slew pass %d: buffer %s_slew_buffer_%d at (%.1f, %.1f) on %s" $pass $prefix $buffered $x $y $net_name]
       incr buffered

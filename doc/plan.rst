@@ -900,5 +900,7 @@ round leaves out ``repair_design``, whose buffers are sized on wire-load
 estimates: in run r11 two of them read 0.84 and 1.05 ns once routed. On run r10's routed
 database the extraction read setup +0.678 ns and hold +0.034 ns, against
 sign-off's +0.675 ns and +0.026 ns. The B stepping's ECO rounds use the
-same round, with ``repair_design``, 5% below the slew limit, on sign-off's
-own extraction.
+same round, 5% below the slew limit, on sign-off's own extraction, also
+without ``repair_design``: in round r12-e1 it drove a ``clkbuf_16`` at the
+end of a long net from a ``clkbuf_2`` that it had sized on wire-load
+estimates, and sign-off read 1.785 ns there.

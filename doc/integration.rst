@@ -10,13 +10,13 @@ its power grid uses met4 and met5 straps that end on the outline, where the
 chip's grid meets them.
 
 The figures below come from run r07 (``runs/r07_whole_signoff.rst``) and
-from run r10 (``runs/r10_clean_signoff.rst``), the first database built
-from a clean checkout by ``make signoff``, in the column "Final run". Run
-r10 is not signed off: its sign-off verdict was FAIL on three stale rows of
-the pending list and on the record of figures, with one antenna net and
-236 slew misses (197 of them in the clock tree) open, and the clock tree's
-insertion delay and skew miss their targets. Its final netlist matches the
-RTL (rtl: every output and macro input proved). A field still marked
+from run r12 (``runs/r12_clean_release.rst``), built from a clean checkout
+of commit 3734efe by ``make signoff``, in the column "Final run". Run r12's
+base is not signed off: its sign-off verdict was FAIL on electrical alone,
+with 14 pins over the slew limit (worst 0.877 ns) behind two buffers of
+the route repair, and the clock tree's insertion delay and skew miss their
+targets. Its final netlist matches the RTL (rtl: 7 of 7 items), and its
+timing, DRC, LVS, antenna, IR drop and clock checks pass. A field still marked
 *pending* waits for a figure that no run has yet given.
 
 Hand-off views
@@ -237,13 +237,13 @@ block.
      - Final run
    * - static IR drop, ``VDD``
      - 0.55% (9.99 mV), typical corner
-     - r10: 0.567% (10.2 mV), typical corner
+     - r12: 0.558% (10.0 mV), typical corner
    * - static IR drop, ``VSS``
      - 0.54% (9.68 mV), typical corner
-     - r10: 0.561% (10.1 mV), typical corner
+     - r12: 0.555% (10.0 mV), typical corner
    * - power, testbench workload
      - 152.7 mW, of which 74.7 mW in the SRAMs and 20.7 mW in the clock
-     - r10: 157.5 mW, of which 74.7 mW in the SRAMs and 24.3 mW in the clock
+     - r12: 157.8 mW, of which 74.7 mW in the SRAMs and 24.6 mW in the clock
 
 The drop and the power are from the sign-off run of r07, with the block
 fed at the 280 met5 pin shapes on the west and east edges. The drops of
@@ -276,43 +276,44 @@ arrival at the block's registers, which the port budgets count from.
      - 5.10 to 10.29
      - 5.19
      - 7.82
-     - r10: mean 4.006; 3.547 to 4.610 (skew 1.063) by ``scripts/clock_tree.sh``
+     - r12: mean 3.123; 2.849 to 3.681 (skew 0.832) by ``scripts/clock_tree.sh``
    * - ``core_clk``
      - typical (tt, 25 C, 1.80 V)
      - 2.91 to 5.78
      - 2.87
      - 4.35
-     - r10: mean 2.268
+     - r12: mean 1.781
    * - ``core_clk``
      - fast (ff, -40 C, 1.95 V)
      - 1.97 to 3.87
      - 1.90
      - 2.88
-     - r10: mean 1.516
+     - r12: mean 1.200
    * - ``axil_clk``
      - slow
      - 7.81 to 7.86
      - 0.05
      - 7.88
-     - r10: mean 3.618; 3.777 to 3.817 (skew 0.040) by ``scripts/clock_tree.sh``
+     - r12: mean 2.808; 2.927 to 2.968 (skew 0.041) by ``scripts/clock_tree.sh``
    * - ``axil_clk``
      - typical
      - 4.35 to 4.39
      - 0.03
      - 4.39
-     - r10: mean 1.966
+     - r12: mean 1.533
    * - ``axil_clk``
      - fast
      - 2.91 to 2.93
      - 0.02
      - 2.93
-     - r10: mean 1.301
+     - r12: mean 1.016
 
-The mean arrivals are the r07 and r10 sign-off runs' mean clock arrivals
+The mean arrivals are the r07 and r12 sign-off runs' mean clock arrivals
 at the registers, at each corner. The
-insertion ranges of r10 at the slow corner are ``scripts/clock_tree.sh``'s
-(latest arrival with the SDC's derates); those at the other corners wait
-for r10's timing models. The specification limits
+insertion ranges of r12 at the slow corner are ``scripts/clock_tree.sh``'s
+over every register and SRAM clock pin (latest arrival with the SDC's
+derates); those at the other corners are in the timing models of the
+views. The specification limits
 insertion delay to 3.3 ns and skew to 0.7 ns at the slow corner, and the
 mapper and the main IFFT build their trees to the same insertion delay.
 Run r07 misses both by far: ``scripts/clock_tree.sh`` read ``core_clk``
@@ -322,12 +323,14 @@ clock tree has since been reworked, and the final run replaces these
 figures. A chip that balances its tree to r07's views would have to be
 balanced again.
 
-Run r10's designed tree misses both by less: ``core_clk`` 3.547 to 4.610 ns
-(skew 1.063 ns) and ``axil_clk`` 3.777 to 3.817 ns at the slow corner,
-with the port registers of ``core_clk`` within 0.30 ns of its mean and those
-of ``axil_clk`` within 0.02 ns (sign-off's clocks check, which passes). The
-target stays open (third attempt), so the chip must balance its trees to
-the figures of the signed-off run's views, not to 3.3 ns.
+Run r12's designed tree misses both by less: ``core_clk`` 2.849 to 3.681 ns
+(skew 0.832 ns) and ``axil_clk`` 2.927 to 2.968 ns at the slow corner,
+with the stream port registers of ``core_clk`` within 0.13 ns of its mean
+and those of ``axil_clk`` within 0.01 ns (``scripts/clock_tree.sh``;
+sign-off's clocks check passes). r10's first version of the tree read
+3.547 to 4.610 ns. The target stays open after three attempts, so the chip
+must balance its trees to the figures of the final run's views, not to
+3.3 ns.
 
 Port budgets
 ------------
@@ -477,12 +480,12 @@ register shifts.
      - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
      - ``clk``
      - 1,629 each
-     - r10: 1,621 each on chains 0 to 5, 1,622 on chain 6
+     - r12: 1,621 each on chains 0 to 5, 1,622 on chain 6
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``axil_clk``
      - 135
-     - r10: 135
+     - r12: 135
 
 The lengths are those that ``scripts/scan_shift.sh`` traced and shifted on
 r07's final netlist. The block has no compression and no boundary scan.
@@ -508,7 +511,7 @@ moved. Its views are built from the ECO database:
    * - Figure
      - B stepping
    * - sign-off verdict at 12.121 ns
-     - *pending*
+     - r12: not signed off; electrical failed (15 slew pins behind the ECO round's buffers), every other check that ended passed, slack 36 of 36
    * - ``scripts/check_views.sh``
      - *pending*
    * - insertion delay and mean arrival, each clock and corner
@@ -516,7 +519,7 @@ moved. Its views are built from the ECO database:
    * - static IR drop, ``VDD`` and ``VSS``
      - *pending*
    * - instances touched by the ECO
-     - *pending*
+     - r12: 3 of 158,209 standard cells (0.002%)
    * - LEF and pins unchanged from the base revision
      - *pending*
 

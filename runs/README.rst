@@ -130,6 +130,15 @@ Runs
      - 0 (32.72% of the routing resources used)
      - 0 router violations; DRC and LVS clean; 0 antenna nets; 32 slew pins and one SRAM pin over its capacitance limit
      - 51% utilization; ECO touched 4 cells
+   * - r12 (clean checkout, make -j2 signoff, both revisions)
+     - 3734efe
+     - GDS of both revisions; whole sign-off of the base (SIGNOFF FAIL: electrical), of the base at 12.121 ns (+0.459 ns) and of the B stepping (electrical failed; no verdict line at the stop)
+     - +0.932 routed and extracted; +0.58 after global-route repair
+     - 0.00
+     - +0.054 routed and extracted, fast corner
+     - 0 (32.72% of the routing resources used)
+     - 0 router violations; DRC and LVS clean; 0 antenna nets; 14 slew pins behind two split buffers
+     - 50.7% utilization; ECO touched 3 cells (0.002%)
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::

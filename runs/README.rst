@@ -132,7 +132,7 @@ Runs
      - 51% utilization; ECO touched 4 cells
    * - r12 (clean checkout, make -j2 signoff, both revisions)
      - 3734efe
-     - GDS of both revisions; whole sign-off of the base (SIGNOFF FAIL: electrical), of the base at 12.121 ns (+0.459 ns) and of the B stepping (electrical failed; no verdict line at the stop)
+     - GDS of both revisions; whole sign-off of the base (SIGNOFF FAIL: electrical), of the base at 12.121 ns (+0.459 ns) and of the B stepping (electrical failed; no verdict line when the run was cut off)
      - +0.932 routed and extracted; +0.58 after global-route repair
      - 0.00
      - +0.054 routed and extracted, fast corner

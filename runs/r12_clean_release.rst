@@ -280,7 +280,7 @@ The B stepping: sign-off
 ------------------------
 
 ``signoff run signoff/ace_eco.toml -j 8 --record`` from make, started
-after the instance share at about 14:18. It had not ended at the stop,
+after the instance share at about 14:18. It had not ended when the run was cut off,
 its DRC still running after 70 minutes, so it has no verdict line; but its
 electrical check had already failed, so the B stepping is not signed off
 by this run. Every other check that had ended passed, among them slack (36
@@ -319,12 +319,12 @@ the sign-off runs:
   extractions: the slew pass
   swapped 107 drivers and split 10 nets with ``buf_16``, leaving no pin over
   0.675 ns before routing (the same count as in r12); its detailed route
-  and antenna rounds were still running at the stop, so its closing slew
+  and antenna rounds were still running when the runs were cut off, so its closing slew
   list is not yet read.
 - The ECO round of 6e4352d on r12's final base and sign-off's extraction:
   the slew pass swapped ``route_repair_slew_buffer_910082`` and
   ``route_repair_slew_buffer_510078`` from ``buf_8`` to ``buf_12`` and left
   no pin over 0.712 ns; 2 cells resized, none added, 4 nets to route. Its
-  detailed route was still running at the stop.
+  detailed route was still running when the runs were cut off.
 
 Neither has been through a sign-off run.

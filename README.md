@@ -28,7 +28,7 @@ no routed run has used it yet. The base already meets the B stepping's
 no failing path and touched 3 cells (0.002%), but its `repair_design`
 buffered the same two nets on wire-load estimates and made them worse
 (1.785 ns), so the B stepping's sign-off failed electrical too; it had not
-reached its verdict line at the stop, its DRC still running, and every
+reached its verdict line when the run was cut off, its DRC still running, and every
 other check that had ended passed. The ECO round now leaves `repair_design`
 out (6e4352d), not yet run through sign-off. Release 1.0 is not made.
 The clock tree's own
@@ -44,7 +44,7 @@ beside them; runs are recorded in `runs/`.
 | target | specification | measured | from |
 | --- | --- | --- | --- |
 | core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | +0.932 ns routed and extracted, functional mode; +3.691 ns typical, +4.798 ns fast; slack 36 of 36 items in both modes | r12 sign-off (r11: +0.931 ns) |
-| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | base alone: +0.459 ns at 12.121 ns at the slow corner, hold +0.054 ns at the fast corner, slack 36 of 36; after ECO round r12-e1: slack 36 of 36 in the `ace-eco` sign-off, whose electrical check failed (15 slew pins, worst 1.785 ns) | r12: base at 12.121 ns, `ace-eco` sign-off (no verdict line at the stop) |
+| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | base alone: +0.459 ns at 12.121 ns at the slow corner, hold +0.054 ns at the fast corner, slack 36 of 36; after ECO round r12-e1: slack 36 of 36 in the `ace-eco` sign-off, whose electrical check failed (15 slew pins, worst 1.785 ns) | r12: base at 12.121 ns, `ace-eco` sign-off (no verdict line when the run was cut off) |
 | hold, every corner | not negative, 50 ps uncertainty | +0.054 ns at the fast corner, +0.099 ns typical, +0.234 ns slow, both modes | r12 sign-off |
 | fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run | r12, whole sign-off run (bench) |
 | throughput | at most 46,820 cycles a symbol | 43,429 | r12, testbench workload |
@@ -66,7 +66,7 @@ beside them; runs are recorded in `runs/`.
 | static IR drop | at most 3% per rail | VDD 0.558% (10.0 mV), VSS 0.555% (10.0 mV), typical corner, fed at the 280 met5 supply pin shapes on the west and east edges | r12, whole sign-off run |
 | power | reported | 157.8 mW on the workload at typical, 74.7 mW of it in the SRAMs, 24.6 mW in the clock | r12, whole sign-off run |
 | instance share of the ECO | at most 3% | 3 of 158,209 standard cells (0.002%): 1 resized, 2 added | `scripts/eco_share.tcl`, r12 ECO |
-| sign-off | SIGNOFF PASS in both modes | base: SIGNOFF FAIL, 27 checks passed, electrical failed (14 slew pins, worst 0.877 ns, behind two split buffers of the route repair). B stepping: electrical failed (15 slew pins, worst 1.785 ns, behind the ECO round's `repair_design` buffers); the run had no verdict line at the stop | r12, from a clean checkout of 3734efe |
+| sign-off | SIGNOFF PASS in both modes | base: SIGNOFF FAIL, 27 checks passed, electrical failed (14 slew pins, worst 0.877 ns, behind two split buffers of the route repair). B stepping: electrical failed (15 slew pins, worst 1.785 ns, behind the ECO round's `repair_design` buffers); the run had no verdict line when the run was cut off | r12, from a clean checkout of 3734efe |
 
 The whole `signoff run signoff/ace.toml` ran on run r12's final database
 in both modes and at every corner, from `make -j2 signoff` in a clean

@@ -324,7 +324,9 @@ the sign-off runs:
 - The ECO round of 6e4352d on r12's final base and sign-off's extraction:
   the slew pass swapped ``route_repair_slew_buffer_910082`` and
   ``route_repair_slew_buffer_510078`` from ``buf_8`` to ``buf_12`` and left
-  no pin over 0.712 ns; 2 cells resized, none added, 4 nets to route. Its
-  detailed route was still running when the runs were cut off.
+  no pin over 0.712 ns; 2 cells resized, none added, 4 nets to route.
+  Detailed route 22.6 minutes, no antenna net; on the round's own
+  extraction (the platform's rules) setup +0.511 ns, hold +0.264 ns slow
+  and +0.042 ns fast, and ``after slew slow: 0 pins over 0.750 ns``.
 
 Neither has been through a sign-off run.

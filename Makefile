@@ -227,6 +227,13 @@ FAILED := $(SIGNOFF_OUT)/failed
 # record check compares the run with the committed file.
 SIGNOFF_RECORD ?=
 
+# The two whole sign-off runs take turns: in run r13, side by side at -j 8,
+# they held about 45 GB between them (each run's own process 12 to 14 GB,
+# with KLayout, Magic and OpenROAD beside it) and the kernel ended the B
+# stepping's on a machine of 47 GB. The ECO round, the own checks and the
+# views still run beside the other revision's sign-off.
+WHOLE_SIGNOFF = flock $(abspath $(SIGNOFF_OUT))/whole-signoff.lock
+
 # Both revisions: the base checks, and the ECO with its own checks. With
 # make -j2 they run side by side once the base is final; the ECO extracts its
 # own parasitics, so it does not wait for the base sign-off.
@@ -237,7 +244,8 @@ signoff: signoff-base signoff-b
 signoff-base: $(FINAL)/ace.gds
 	mkdir -p $(SIGNOFF_OUT)
 	: > $(SIGNOFF_OUT)/failed-base
-	signoff run signoff/ace.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/ace || echo ace >> $(SIGNOFF_OUT)/failed-base
+	$(WHOLE_SIGNOFF) signoff run signoff/ace.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/ace \
+	  || echo ace >> $(SIGNOFF_OUT)/failed-base
 	signoff run signoff/ace.toml -j $(NUM_CORES) -D period=12.121 --only parasitics,slack \
 	  --out $(SIGNOFF_OUT)/ace-12.121 || echo ace-12.121 >> $(SIGNOFF_OUT)/failed-base
 	NUM_CORES=$(NUM_CORES) VIEWS=$(VIEWS) scripts/clock_tree.sh || echo clock_tree >> $(SIGNOFF_OUT)/failed-base
@@ -253,7 +261,12 @@ signoff-b: $(FINAL)/ace.gds
 	mkdir -p $(SIGNOFF_OUT)
 	: > $(SIGNOFF_OUT)/failed-b
 	$(MAKE) --no-print-directory signoff-eco || echo signoff-eco >> $(SIGNOFF_OUT)/failed-b
+	env NUM_CORES=$(NUM_CORES) VIEWS=$(VIEWS) PERIOD=12.121 CLOCK_TREE_DB=$(ECO)/ace.odb \
+	  CLOCK_TREE_REPORT=$(ECO)/reports/clock_tree.txt scripts/clock_tree.sh || echo clock_tree-b >> $(SIGNOFF_OUT)/failed-b
+	env SCAN_SHIFT_BUILD=$(ECO)/checks/scan_shift scripts/scan_shift.sh $(ECO)/ace.v || echo scan_shift-b >> $(SIGNOFF_OUT)/failed-b
+	env XCHECK_BUILD=$(ECO)/checks/xcheck scripts/xcheck.sh $(ECO)/ace.v || echo xcheck-b >> $(SIGNOFF_OUT)/failed-b
 	$(MAKE) --no-print-directory views REVISION=b HANDOFF_FINAL=$(ECO) HANDOFF_PERIOD=12.121 \
+	  HANDOFF_PARASITICS=$(abspath $(SIGNOFF_OUT))/ace-eco/parasitics \
 	  || echo views-b >> $(SIGNOFF_OUT)/failed-b
 
 clean:

@@ -57,10 +57,12 @@ eco: $(ECO)/ace.gds
 # also writes the frozen table's except list, which the configuration reads,
 # so it runs first. Both run even when one fails.
 signoff-eco: $(ECO)/ace.gds
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	env BASE_ODB=$(FINAL)/ace.odb ECO_ODB=$(ECO)/ace.odb TOUCHED=$(ECO)/touched.txt \
 	  EXCEPT=$(ECO)/frozen_except.toml \
 	  openroad -exit -no_init -no_splash -threads 1 scripts/eco_share.tcl \
 	  2>&1 | tee $(ECO)/logs/eco_share.log || status=1; \
-	signoff run signoff/ace_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/ace-eco || status=1; \
+	$(WHOLE_SIGNOFF) signoff run signoff/ace_eco.toml -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/ace-eco \
+	  || status=1; \
 	exit $$status

@@ -10,14 +10,14 @@ its power grid uses met4 and met5 straps that end on the outline, where the
 chip's grid meets them.
 
 The figures below come from run r07 (``runs/r07_whole_signoff.rst``) and
-from run r12 (``runs/r12_clean_release.rst``), built from a clean checkout
-of commit 3734efe by ``make signoff``, in the column "Final run". Run r12's
-base is not signed off: its sign-off verdict was FAIL on electrical alone,
-with 14 pins over the slew limit (worst 0.877 ns) behind two buffers of
-the route repair, and the clock tree's insertion delay and skew miss their
-targets. Its final netlist matches the RTL (rtl: 7 of 7 items), and its
-timing, DRC, LVS, antenna, IR drop and clock checks pass. A field still marked
-*pending* waits for a figure that no run has yet given.
+from run r13, release 1.0 (``runs/r13_release.rst``), built from a clean
+checkout of commit 350c12e by ``make signoff``, in the column "Final run".
+Both revisions of r13 have SIGNOFF PASS from the project's sign-off
+command: timing, electrical limits, DRC, LVS, antenna, IR drop and clock
+checks pass, and the final netlists match the RTL (rtl: 7 of 7 items). The
+clock tree's insertion delay and skew still miss the specification's
+targets (below), so the block is not signed off in full. A field still
+marked *pending* waits for a figure that no run has yet given.
 
 Hand-off views
 --------------
@@ -131,7 +131,7 @@ not read the GDS, whose checksum alone is recorded.
      - Final run
    * - ``scripts/check_views.sh``
      - 42 passed, 0 failed, in 3.5 minutes
-     - *pending*
+     - r13: 42 passed, 0 failed, base and B stepping
 
 Placement and pins
 ------------------
@@ -237,13 +237,13 @@ block.
      - Final run
    * - static IR drop, ``VDD``
      - 0.55% (9.99 mV), typical corner
-     - r12: 0.558% (10.0 mV), typical corner
+     - r13: 0.558% (10.0 mV), typical corner
    * - static IR drop, ``VSS``
      - 0.54% (9.68 mV), typical corner
-     - r12: 0.555% (10.0 mV), typical corner
+     - r13: 0.555% (10.0 mV), typical corner
    * - power, testbench workload
      - 152.7 mW, of which 74.7 mW in the SRAMs and 20.7 mW in the clock
-     - r12: 157.8 mW, of which 74.7 mW in the SRAMs and 24.6 mW in the clock
+     - r13: 157.8 mW, of which 74.7 mW in the SRAMs and 24.6 mW in the clock
 
 The drop and the power are from the sign-off run of r07, with the block
 fed at the 280 met5 pin shapes on the west and east edges. The drops of
@@ -276,41 +276,41 @@ arrival at the block's registers, which the port budgets count from.
      - 5.10 to 10.29
      - 5.19
      - 7.82
-     - r12: mean 3.123; 2.849 to 3.681 (skew 0.832) by ``scripts/clock_tree.sh``
+     - r13: mean 3.122; 2.849 to 3.677 (skew 0.829) by ``scripts/clock_tree.sh``
    * - ``core_clk``
      - typical (tt, 25 C, 1.80 V)
      - 2.91 to 5.78
      - 2.87
      - 4.35
-     - r12: mean 1.781
+     - r13: mean 1.781
    * - ``core_clk``
      - fast (ff, -40 C, 1.95 V)
      - 1.97 to 3.87
      - 1.90
      - 2.88
-     - r12: mean 1.200
+     - r13: mean 1.200
    * - ``axil_clk``
      - slow
      - 7.81 to 7.86
      - 0.05
      - 7.88
-     - r12: mean 2.808; 2.927 to 2.968 (skew 0.041) by ``scripts/clock_tree.sh``
+     - r13: mean 2.808; 2.927 to 2.968 (skew 0.041) by ``scripts/clock_tree.sh``
    * - ``axil_clk``
      - typical
      - 4.35 to 4.39
      - 0.03
      - 4.39
-     - r12: mean 1.533
+     - r13: mean 1.533
    * - ``axil_clk``
      - fast
      - 2.91 to 2.93
      - 0.02
      - 2.93
-     - r12: mean 1.016
+     - r13: mean 1.016
 
-The mean arrivals are the r07 and r12 sign-off runs' mean clock arrivals
+The mean arrivals are the r07 and r13 sign-off runs' mean clock arrivals
 at the registers, at each corner. The
-insertion ranges of r12 at the slow corner are ``scripts/clock_tree.sh``'s
+insertion ranges of r13 at the slow corner are ``scripts/clock_tree.sh``'s
 over every register and SRAM clock pin (latest arrival with the SDC's
 derates); those at the other corners are in the timing models of the
 views. The specification limits
@@ -323,8 +323,8 @@ clock tree has since been reworked, and the final run replaces these
 figures. A chip that balances its tree to r07's views would have to be
 balanced again.
 
-Run r12's designed tree misses both by less: ``core_clk`` 2.849 to 3.681 ns
-(skew 0.832 ns) and ``axil_clk`` 2.927 to 2.968 ns at the slow corner,
+Run r13's designed tree misses both by less: ``core_clk`` 2.849 to 3.677 ns
+(skew 0.829 ns) and ``axil_clk`` 2.927 to 2.968 ns at the slow corner,
 with the stream port registers of ``core_clk`` within 0.13 ns of its mean
 and those of ``axil_clk`` within 0.01 ns (``scripts/clock_tree.sh``;
 sign-off's clocks check passes). r10's first version of the tree read
@@ -480,12 +480,12 @@ register shifts.
      - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
      - ``clk``
      - 1,629 each
-     - r12: 1,621 each on chains 0 to 5, 1,622 on chain 6
+     - r13: 1,621 each on chains 0 to 5, 1,622 on chain 6
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``axil_clk``
      - 135
-     - r12: 135
+     - r13: 135
 
 The lengths are those that ``scripts/scan_shift.sh`` traced and shifted on
 r07's final netlist. The block has no compression and no boundary scan.
@@ -502,7 +502,7 @@ moved. Its views are built from the ECO database:
 
 ::
 
-  make handoff REVISION=b HANDOFF_FINAL=build/eco/final HANDOFF_PERIOD=12.121 \
+  make handoff REVISION=b HANDOFF_FINAL=build/eco HANDOFF_PERIOD=12.121 \
     HANDOFF_PARASITICS=build/signoff/ace-eco/parasitics
 
 .. list-table::
@@ -511,21 +511,24 @@ moved. Its views are built from the ECO database:
    * - Figure
      - B stepping
    * - sign-off verdict at 12.121 ns
-     - r12: not signed off; electrical failed (15 slew pins behind the ECO round's buffers), every other check that ended passed, slack 36 of 36
+     - r13: SIGNOFF PASS, 29 checks passed; setup +0.460 ns at the slow corner, hold +0.054 ns at the fast corner, slack 36 of 36
    * - ``scripts/check_views.sh``
-     - *pending*
+     - r13: 42 passed, 0 failed, with the sign-off run's SPEF
    * - insertion delay and mean arrival, each clock and corner
-     - *pending*
+     - r13: the base's, as the tree is frozen: mean ``core_clk`` 3.122, 1.781 and 1.200 ns and ``axil_clk`` 2.808, 1.533 and 1.016 ns at the slow, typical and fast corners; ``core_clk`` 2.849 to 3.677 ns (skew 0.829 ns) at the slow corner by ``scripts/clock_tree.sh`` at 12.121 ns
    * - static IR drop, ``VDD`` and ``VSS``
-     - *pending*
+     - r13: 0.577% (10.4 mV) and 0.574% (10.3 mV), typical corner
+   * - power, testbench workload
+     - r13: 162.6 mW, of which 76.2 mW in the SRAMs and 25.6 mW in the clock
    * - instances touched by the ECO
-     - r12: 3 of 158,209 standard cells (0.002%)
+     - r13: 1 of 158,208 standard cells (0.001%), one NAND2 resized
    * - LEF and pins unchanged from the base revision
-     - *pending*
+     - r13: the two LEF abstracts are identical; sign-off's frozen check read 0 changes of ports, pins, pin order, outline, clock tree, met5 and via4
 
 The port budgets at 12.121 ns are in the table above. The base revision's
-r07 database fails setup at that period by 1.272 ns on 110 endpoints
-(sign-off run at 12.121 ns), on the same paths as at 12.594 ns.
+r07 database failed setup at that period by 1.272 ns on 110 endpoints
+(sign-off run at 12.121 ns); r13's base meets it with +0.460 ns, so its ECO
+round had no path to repair and only sized up one driver against slew.
 
 Limits of the views
 -------------------

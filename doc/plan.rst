@@ -895,7 +895,9 @@ routed); a ``buf_4`` beside each SRAM output over its capacitance limit;
 hold repair at the 0.05 ns margin; a ``buf_2`` beside each SRAM input that
 fails the antenna check; then placement of the changed cells alone,
 routing of the changed nets and antenna repair until no net fails; the
-round's closing report lists the pins over 0.75 ns on its own extraction. The
+round's closing report lists the pins over 0.75 ns on its own extraction
+(none in run r13, whose sign-off read no pin over the limit, the worst at
+0.610 ns on an SRAM address input). The
 round leaves out ``repair_design``, whose buffers are sized on wire-load
 estimates: in run r11 two of them read 0.84 and 1.05 ns once routed. On run r10's routed
 database the extraction read setup +0.678 ns and hold +0.034 ns, against

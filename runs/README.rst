@@ -139,6 +139,15 @@ Runs
      - 0 (32.72% of the routing resources used)
      - 0 router violations; DRC and LVS clean; 0 antenna nets; 14 slew pins behind two split buffers
      - 50.7% utilization; ECO touched 3 cells (0.002%)
+   * - r13 (release 1.0: clean checkout, make -j2 signoff, both revisions)
+     - 350c12e
+     - GDS of both revisions; whole sign-off of the base (SIGNOFF PASS), of the base at 12.121 ns (+0.460 ns) and of the B stepping (SIGNOFF PASS, run again by hand after the kernel's out-of-memory killer ended make's run)
+     - +0.933 routed and extracted; +0.58 after global-route repair
+     - 0.00
+     - +0.054 routed and extracted, fast corner
+     - 0 (32.72% of the routing resources used)
+     - 0 router violations; DRC and LVS clean; 0 antenna nets; no slew, capacitance or fanout pin over its limit
+     - 50.7% utilization; ECO touched 1 cell (0.001%)
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::

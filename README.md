@@ -9,77 +9,102 @@ in. It is one flat level, `ace`, in SystemVerilog, taken to GDS in sky130
 with the sky130_fd_sc_hd cells and ten of the kit's SRAM macros, at
 79.4 MHz in the base revision and 82.5 MHz in the B stepping.
 
-![Routed layout, run r12: store, grid and accumulator macros in two rows, logic in the band](runs/r12_routed.png)
+![Routed layout, run r13 (release 1.0): store, grid and accumulator macros in two rows, logic in the band](runs/r13_routed.png)
 
-The block is not signed off. Run r12 (`runs/r12_clean_release.rst`) is
-`make signoff` from a clean checkout of commit 3734efe with an empty build
-folder: synthesis to GDS of the base in 3 hours 9 minutes, its whole
-sign-off in both modes, the own checks and views, and the B stepping's ECO
-round and sign-off beside them. The base's sign-off gave SIGNOFF FAIL with
-27 checks passed and one failed: electrical, with 14 pins over the 0.75 ns
-slew limit (worst 0.877 ns), all on two nets behind `buf_8` split buffers
-that the route repair placed before the nets had wires. slack (+0.932 ns
-setup at the slow corner, +0.054 ns hold at the fast one), clocks, DRC,
-LVS, antenna, routing, IR drop, power and the function checks pass, and
-no pin is over its capacitance limit any more. The route repair now splits
-with `buf_16`, which reads 0.649 and 0.565 ns on the same extracted wires;
-no routed run has used it yet. The base already meets the B stepping's
-12.121 ns (+0.459 ns setup, +0.054 ns hold); the ECO round r12-e1 found
-no failing path and touched 3 cells (0.002%), but its `repair_design`
-buffered the same two nets on wire-load estimates and made them worse
-(1.785 ns), so the B stepping's sign-off failed electrical too; it had not
-reached its verdict line when the run was cut off, its DRC still running, and every
-other check that had ended passed. The ECO round now leaves `repair_design`
-out (6e4352d), not yet run through sign-off. Release 1.0 is not made.
-The clock tree's own
-targets (insertion 3.3 ns, skew 0.7 ns) stay missed after three attempts:
-3.681 ns and 0.832 ns routed. Every open item is in `signoff/pending` with
-its figure and cause.
+Release 1.0 is run r13 (`runs/r13_release.rst`): `make signoff` from a
+clean checkout of commit 350c12e with an empty build folder. Both
+revisions have SIGNOFF PASS from the project's sign-off command:
+
+- the base revision at 79.4 MHz, `signoff run signoff/ace.toml`: SIGNOFF
+  PASS with 28 checks passed, setup +0.933 ns at the slow corner, hold
+  +0.054 ns at the fast corner, no pin over the slew, capacitance or fanout
+  limits, DRC and LVS clean;
+- the B stepping at 82.5 MHz, `signoff run signoff/ace_eco.toml`
+  (`ace-eco`): SIGNOFF PASS with 29 checks passed, setup +0.460 ns at
+  12.121 ns, after one ECO round that resized one cell of 158,208 (0.001%).
+
+One target of the specification is still missed, so the block is not
+signed off in full: the clock tree's insertion delay and skew, which the
+project's own `scripts/clock_tree.sh` measures (3.677 ns against 3.3 ns and
+0.829 ns against 0.7 ns at the slow corner), after three different
+attempts. It stands in `signoff/pending` with its figure and cause. The
+`clocks` check of the sign-off (clock slew and the port registers' skew
+against the mean) passes in both revisions.
+
+In run r13 the B stepping's sign-off that `make -j2 signoff` started beside
+the base's was ended by the kernel's out-of-memory killer (the two whole
+sign-off runs held about 45 GB of 47); the same command was run again by
+hand on the same database and gave the verdict above. The Makefile now
+runs the two whole sign-off runs in turn.
 
 ## Targets and results
 
 Targets are the specification's. Figures come from the commit and run named
-beside them; runs are recorded in `runs/`.
+beside them; runs are recorded in `runs/`. Every figure below is from run
+r13 at commit 350c12e unless the row names another run.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | +0.932 ns routed and extracted, functional mode; +3.691 ns typical, +4.798 ns fast; slack 36 of 36 items in both modes | r12 sign-off (r11: +0.931 ns) |
-| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | base alone: +0.459 ns at 12.121 ns at the slow corner, hold +0.054 ns at the fast corner, slack 36 of 36; after ECO round r12-e1: slack 36 of 36 in the `ace-eco` sign-off, whose electrical check failed (15 slew pins, worst 1.785 ns) | r12: base at 12.121 ns, `ace-eco` sign-off (no verdict line when the run was cut off) |
-| hold, every corner | not negative, 50 ps uncertainty | +0.054 ns at the fast corner, +0.099 ns typical, +0.234 ns slow, both modes | r12 sign-off |
-| fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run | r12, whole sign-off run (bench) |
-| throughput | at most 46,820 cycles a symbol | 43,429 | r12, testbench workload |
-| cell count | about 36,000 (plan); 137,000 planned in the limits, the first synthesis at two lanes | 136,862 synthesized at two lanes (132,864 without buffers and ties); the size check passes; 158,209 placed standard cells | r12 |
+| core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | +0.933 ns routed and extracted, functional mode; +3.691 ns typical, +4.798 ns fast; slack 36 of 36 items in both modes | r13 base sign-off |
+| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | +0.460 ns at the slow corner, +3.431 ns typical, +4.538 ns fast; hold +0.054 ns at the fast corner; slack 36 of 36 | r13 `ace-eco` sign-off |
+| hold, every corner | not negative, 50 ps uncertainty | +0.054 ns at the fast corner, +0.099 ns typical, +0.234 ns slow, both modes, both revisions | r13 sign-off runs |
+| fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run | r13, both sign-off runs (bench) |
+| throughput | at most 46,820 cycles a symbol | 43,429 | r13, testbench workload |
+| cell count | about 36,000 (plan); 137,000 planned in the limits, the first synthesis at two lanes | 136,862 synthesized at two lanes (132,864 without buffers and ties); the size check passes; 158,208 placed standard cells | r13 |
 | clipper lanes | 4 planned, 2 to 4 accepted | 2, the width nearest the cell estimate | r01 |
-| outline | 2:1 at 45% starting utilization; die area 7.36 to 7.44 mm2 | die 3,836.6 x 1,929.4 um (7.40 mm2), core 3,816.2 x 1,906.7 um, fixed in the flow settings; 45% at the floorplan, 50.7% routed | r12 |
-| testbench | every run passes | 12 runs, 16 of 16 items; gate-level 24 of 24 on the synthesized and final netlists | r12, whole sign-off run |
-| coverage | 90% of lines and branches | 100% of lines (1,737), 100% of branches (993) | r12, whole sign-off run |
-| mutants | 85% of 30, and 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic (95%) | r12, whole sign-off run |
-| clock insertion delay | at most 3.3 ns, slow corner | core_clk 3.681 ns (earliest 2.849 ns), SRAM clock pins 2.93 to 3.35 ns; axil_clk 2.968 ns; missed on the third attempt and its revision (r10: 4.610 ns) | `scripts/clock_tree.sh`, r12 final |
-| clock skew | at most 0.7 ns over every sink | core_clk 0.832 ns; axil_clk 0.041 ns, its mean 0.32 ns before the core mean; missed (r10: 1.063 ns) | `scripts/clock_tree.sh`, r12 final |
-| clock slew and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | clocks check passes, 16 of 16 items (worst clock pin 145.6 ps); core_clk stream port registers at most 0.126 ns from the core mean at the slow corner | r12 sign-off; `scripts/clock_tree.sh`, r12 final |
-| electrical | slew 0.75 ns, Liberty capacitance and fanout | 14 pins over the slew limit at the slow corner, none in the clock tree, all on two nets behind `buf_8` split buffers of the route repair (worst 0.877 ns); no pin over its capacitance or fanout limit (r11: 32 slew pins and one SRAM output at 50.4 fF) | r12 sign-off |
-| scan chains | eight, seven on core_clk and one on axil_clk | eight chains, seven of 1,621 or 1,622 flops on clk and one of 135 on axil_clk; every chain shifts (10 of 10 items) | `scripts/scan_shift.sh`, r12 final netlist |
-| known outputs after reset | no control output unknown | all 16 outputs known after both reset lengths and a STATUS read completes, 34 of 34 items, on the synthesized and the final netlist | `scripts/xcheck.sh`, r12 |
-| global routing | no overflow | 0 overflow, 32.72% of resources | r12 |
-| detailed routing | no violation | 0 router violations; antenna check passes (no net over the ratio) | r12 |
-| DRC and LVS | clean | DRC 0 violations (236 KLayout rules); LVS 716,052 instances, 151,449 nets, 206 ports compared, 0 faults | r12, whole sign-off run |
-| static IR drop | at most 3% per rail | VDD 0.558% (10.0 mV), VSS 0.555% (10.0 mV), typical corner, fed at the 280 met5 supply pin shapes on the west and east edges | r12, whole sign-off run |
-| power | reported | 157.8 mW on the workload at typical, 74.7 mW of it in the SRAMs, 24.6 mW in the clock | r12, whole sign-off run |
-| instance share of the ECO | at most 3% | 3 of 158,209 standard cells (0.002%): 1 resized, 2 added | `scripts/eco_share.tcl`, r12 ECO |
-| sign-off | SIGNOFF PASS in both modes | base: SIGNOFF FAIL, 27 checks passed, electrical failed (14 slew pins, worst 0.877 ns, behind two split buffers of the route repair). B stepping: electrical failed (15 slew pins, worst 1.785 ns, behind the ECO round's `repair_design` buffers); the run had no verdict line when the run was cut off | r12, from a clean checkout of 3734efe |
+| outline | 2:1 at 45% starting utilization; die area 7.36 to 7.44 mm2 | die 3,836.6 x 1,929.4 um (7.40 mm2), core 3,816.2 x 1,906.7 um, fixed in the flow settings; 45% at the floorplan, 50.7% routed | r13 |
+| testbench | every run passes | 12 runs, 16 of 16 items; gate-level 24 of 24 on the synthesized and final netlists | r13, both sign-off runs |
+| coverage | 90% of lines and branches | 100% of lines (1,737), 100% of branches (993) | r13 |
+| mutants | 85% of 30, and 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic (95%) | r13 |
+| clock insertion delay | at most 3.3 ns, slow corner | core_clk 3.677 ns (earliest 2.849 ns), SRAM clock pins 2.93 to 3.35 ns; axil_clk 2.968 ns; missed on the third attempt and its revisions (r10: 4.610 ns) | `scripts/clock_tree.sh`, r13 base and B stepping |
+| clock skew | at most 0.7 ns over every sink | core_clk 0.829 ns; axil_clk 0.041 ns, its mean 0.32 ns before the core mean; missed (r10: 1.063 ns) | `scripts/clock_tree.sh`, r13 base and B stepping |
+| clock slew and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | clocks check passes, 16 of 16 items (worst clock pin 145.6 ps); core_clk port registers at most 0.300 ns from the core mean at the slow corner | r13 sign-off runs |
+| electrical | slew 0.75 ns, Liberty capacitance and fanout | no pin over any limit in either revision; worst slew 0.610 ns (an SRAM address input), worst SRAM output load 19.94 fF of 27.56 fF | r13 sign-off runs (r12: 14 slew pins, worst 0.877 ns) |
+| scan chains | eight, seven on core_clk and one on axil_clk | eight chains, seven of 1,621 or 1,622 flops on clk and one of 135 on axil_clk; every chain shifts (10 of 10 items) | `scripts/scan_shift.sh`, r13 final netlist |
+| known outputs after reset | no control output unknown | all 16 outputs known after both reset lengths and a STATUS read completes, 34 of 34 items, on the synthesized and the final netlist | `scripts/xcheck.sh`, r13 |
+| global routing | no overflow | 0 overflow, 32.72% of resources | r13 |
+| detailed routing | no violation | 0 router violations; antenna check passes (no net over the ratio) | r13, both revisions |
+| DRC and LVS | clean | DRC 0 violations (236 KLayout rules); LVS 716,039 instances (B stepping 716,038), 151,449 nets, 206 ports compared, 0 faults | r13 sign-off runs |
+| static IR drop | at most 3% per rail | base VDD 0.558% (10.0 mV), VSS 0.555%; B stepping VDD 0.577% (10.4 mV), VSS 0.574%; typical corner, fed at the 280 met5 supply pin shapes on the west and east edges | r13 sign-off runs |
+| power | reported | base 157.8 mW on the workload at typical (74.7 mW in the SRAMs, 24.6 mW in the clock); B stepping 162.6 mW | r13 sign-off runs |
+| instance share of the ECO | at most 3% | 1 of 158,208 standard cells (0.001%): 1 resized | `scripts/eco_share.tcl`, r13 ECO |
+| sign-off | SIGNOFF PASS in both modes | base: SIGNOFF PASS, 28 checks passed. B stepping: SIGNOFF PASS, 29 checks passed (run again by hand after the kernel ended the first run) | r13, from a clean checkout of 350c12e |
 
-The whole `signoff run signoff/ace.toml` ran on run r12's final database
-in both modes and at every corner, from `make -j2 signoff` in a clean
-checkout (`runs/r12_clean_release.rst`). design, bench, coverage, mutants,
-gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,
-sdc, constrained, exceptions and goals passed; electrical failed on the 14
-slew pins above. The run wrote its figures to `runs/signoff.csv`
-(`SIGNOFF_RECORD=--record`), so its record check was not applicable. The
-own checks on r12's final database: the clock tree check fails (core_clk
-2.849 to 3.681 ns, skew 0.832 ns); the scan shift passes on all chains (10
-of 10), the four-state check passes (34 of 34) on the synthesized and
-final netlists, and the floorplan check passes (82 of 82).
+Both whole sign-off runs covered both modes and every corner. In each,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs,
+corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions and goals passed, and frozen passed in the B stepping's (10 of
+10 items: the ECO changed no logic, clock tree, pin, outline or grid). The
+runs wrote their figures to `runs/signoff.csv` (`SIGNOFF_RECORD=--record`),
+so their record check was not applicable; lock is not applicable in a
+clone without the locked limits beside it. The own checks on r13's
+final database: the clock tree check fails (above); the scan shift (10 of
+10), the four-state check (34 of 34, synthesized and final netlists), the
+floorplan check (82 of 82) and the view check (42 of 42) pass.
+
+## Release 1.0
+
+Release 1.0 is commit 350c12e, whose `make -j2 signoff NUM_CORES=8
+ROUTE_CORES=14 ECO_CORES=7 SIGNOFF_RECORD=--record` from a clean checkout
+gave the figures above (run r13, 2 h 0 min to the base's GDS, 3 h 45 min
+to the end of make). It consists of:
+
+| item | where `make signoff` writes it |
+| --- | --- |
+| base database, 79.4 MHz | `build/flow/final/ace.odb`, with `ace.gds`, `ace.def` and `ace.v` beside it |
+| B stepping database, 82.5 MHz | `build/eco/ace.odb`, with `ace.gds`, `ace.def` and `ace.v`; the ECO round's own database is `build/eco/eco_1.odb` |
+| hand-off views of each revision | `build/handoff/base/` and `build/handoff/b/`: GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist with and without supply pins, SPEF of each corner from the sign-off run, SDC of each mode, and `SHA256SUMS` |
+| sign-off reports | `build/signoff/ace/` and `build/signoff/ace-eco/` (`report.json` and each tool's log) |
+
+None of these is committed; `make signoff` rebuilds all of them from the
+committed files, and the runs repeat only at the same thread counts. The
+views and their use are described in `doc/integration.rst`. Commits after
+350c12e change the records and documents, and the Makefile's sign-off
+target: the two whole sign-off runs take turns, the B stepping's views copy
+its sign-off SPEF (in r13 they were rebuilt so by hand), and the clock
+tree, scan shift and four-state checks run on the B stepping's database
+too (in r13 by hand). The release figures are r13's at 350c12e.
 
 The design is one flat level, so there is no hierarchy to time flat.
 The block's supply pins are the ends of its met5 straps on the west and east
@@ -118,12 +143,14 @@ which installs what it needs first.
 12.121 ns (`-D period=12.121 --only parasitics,slack`), the own checks
 above and the hand-off views (`make views`), then the B stepping: the
 timing ECO on the routed base (`make eco`), its sign-off
-(`signoff/ace_eco.toml`, named `ace-eco`) with the instance share, and its
+(`signoff/ace_eco.toml`, named `ace-eco`) with the instance share, the
+clock tree, scan shift and four-state checks on its database, and its
 views. It takes hours and runs outside CI. With `SIGNOFF_RECORD=--record`
 the two whole sign-off runs write their figures to `runs/signoff.csv`, as
 for a release; without it, their record check compares with that file. With `make -j2 signoff` the
 base's checks (`signoff-base`) and the B stepping (`signoff-b`) run side by
-side once the base is final; `NUM_CORES` sets the threads of each stage and
+side once the base is final, except that the two whole sign-off runs take
+turns (each holds 12 to 14 GB and its tools as much again); `NUM_CORES` sets the threads of each stage and
 sign-off run, `ROUTE_CORES` those of detailed routing and `ECO_CORES` those
 of the ECO round, and results repeat only at the same counts. `make picture` draws the final
 layout. CI took 916 s on commit 5009704, the bench group running beside

@@ -381,3 +381,26 @@ Changes after this run
   beside them.
 - The B stepping's views copy the ``ace-eco`` sign-off run's SPEF, as the
   base's views copy the base's.
+
+The B stepping again, from make at cf0874a
+------------------------------------------
+
+To try those changes, the release clone was brought to commit cf0874a
+(which adds them and this record) and ran ``make signoff-b NUM_CORES=8
+ROUTE_CORES=14 ECO_CORES=7`` at 20:44, without ``--record``, the release's
+sign-off folder and B views kept aside. The stamps found the ECO round and
+its final database current, so make went straight to the instance share
+(1 of 158,208, PASS) and the ``ace-eco`` sign-off behind its lock, which
+ended at 21:38::
+
+  SIGNOFF PASS ace-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Its record check compared its figures with the ``runs/signoff.csv``
+committed above and passed (17 of 17 items). make then ran the clock tree
+check on the ECO database (fail, 3.677 ns and 0.829 ns, both modes), the
+scan shift (10 passed, 0 failed) and the four-state check (34 passed, 0
+failed), and built the B stepping's views with the sign-off SPEF of all three corners
+copied: ``scripts/check_views.sh`` 42 passed, 0 failed. make ended at 21:57
+with ``clock_tree-b`` as its only failed step, the target that stays open.
+The turn-taking lock had no second run to wait for here, so its effect on
+memory is not yet shown by a whole ``make -j2 signoff``.

@@ -35,7 +35,9 @@ In run r13 the B stepping's sign-off that `make -j2 signoff` started beside
 the base's was ended by the kernel's out-of-memory killer (the two whole
 sign-off runs held about 45 GB of 47); the same command was run again by
 hand on the same database and gave the verdict above. The Makefile now
-runs the two whole sign-off runs in turn.
+runs the two whole sign-off runs in turn; `make signoff-b` at cf0874a
+then gave SIGNOFF PASS ace-eco again from make, its record check passing
+against the committed figures.
 
 ## Targets and results
 

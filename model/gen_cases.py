@@ -155,6 +155,14 @@ def symbol_rate(rng):
     return [Symbol(make_symbol(rng, MIXED, n, reserved_random=True)) for n in range(4)]
 
 
+def back_to_back(rng):
+    # Iterations alternate 0 and 1. With little engine work the free halves
+    # pace the input, so symbols come in pairs, and each pair's second output
+    # follows the first without a gap.
+    return [Symbol(make_symbol(rng, MIXED, n, reserved_random=True), iterations=n % 2)
+            for n in range(10)]
+
+
 def expect(condition, message):
     if not condition:
         raise SystemExit(f"gen_cases: {message}")
@@ -176,7 +184,8 @@ def check(name, summary):
 def main():
     total = 0
     for seed, case in enumerate((workload, constellations, iter0_then3, fullscale, clip_zero,
-                                 ext_limit, framing, random_settings, symbol_rate), start=100):
+                                 ext_limit, framing, random_settings, symbol_rate, back_to_back),
+                                start=100):
         symbols = case(np.random.default_rng(seed))
         summary = write_case(case.__name__, symbols, seed)
         check(case.__name__, summary)

@@ -112,6 +112,13 @@ what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every write and read response is OKAY"
 
+# design.json already holds twelve runs, the most that a bench may have, so the
+# ten symbols back to back that alternate the store halves are a bench of their own
+[[extra_bench]]
+top = "ace_tb"
+files = ["tb/ace_tb.sv"]
+plusargs = ["+test=back_to_back"]
+
 # coverage points that no input reaches
 [[coverage.exclude]]
 module = "ace_sequencer"

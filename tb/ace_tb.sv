@@ -901,6 +901,7 @@ module ace_tb;
   longint first_out_first = -1;
   longint first_out_last = -1;
   int first_out_count = 0;
+  int adjacent_count = 0;
 
   // Reset tracking, in core edges
   bit core_port_high = 1'b1;
@@ -1078,6 +1079,8 @@ module ace_tb;
     end
     if (first_out_count == 0)
       first_out_first = at_edge;
+    else if (at_edge == out_free_edge)
+      adjacent_count++;
     first_out_last = at_edge;
     first_out_count++;
   endfunction
@@ -2618,6 +2621,32 @@ module ace_tb;
     finish_run();
   endtask
 
+  // Symbols as fast as the block takes them, with so little engine work that the free
+  // halves set the pace. They come in pairs, the second taken 853 cycles after the
+  // first, so its output follows the first one's without a gap.
+  task automatic test_back_to_back();
+    int first;
+    int count;
+    load_case("back_to_back", first);
+    count = case_size[0];
+    set_watchdog(longint'(count + 2) * 50000);
+    status_each_symbol = 1'b1;
+    start_up();
+    offer_case(first, count);
+    wait_outputs();
+    if (on_time_count != count || late_count != 0)
+      fail($sformatf("%0d of %0d symbols on time and %0d late with the output always ready",
+                     on_time_count, count, late_count));
+    if (source_first_wait < 1000)
+      fail($sformatf("no first cell waited long for a free half, longest wait %0d", source_first_wait));
+    if (adjacent_count != count / 2)
+      fail($sformatf("%0d symbols started on the output right after the previous one, expected %0d",
+                     adjacent_count, count / 2));
+    $display("first cells held off up to %0d cycles, %0d symbols right after the previous one",
+             source_first_wait, adjacent_count);
+    finish_run();
+  endtask
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
@@ -2635,6 +2664,7 @@ module ace_tb;
       "framing": test_framing();
       "clock_phase": test_clock_phase();
       "symbol_rate": test_symbol_rate();
+      "back_to_back": test_back_to_back();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
   end

@@ -213,9 +213,18 @@ clears. The divider samples ``sum_n`` and ``sum_d`` only at its own start,
 after phase 3. ``done`` comes from ``final_beat``, which the mutant leaves
 alone, and ``pass_phase`` and ``beat_count`` do not depend on ``beat``.
 
-Neither argument has been proved by a tool. A weakness of the bench stands
-beside them: each run starts only one to four symbols in half 1, so long
-alternation between the halves is barely exercised.
+Neither argument has been proved by a tool. The ``back_to_back`` run drives
+the case that both lean on hardest: ten symbols offered without a gap, with
+iteration counts of 0 and 1 in turn, so that the free halves pace the input.
+The symbols come in pairs, each symbol's last cell 853 cycles after its
+partner's. Each odd symbol leaves in the cycle after the even one before it,
+and the next even symbol's first output cell follows about 46,100 cycles
+later. Every symbol leaves exactly 45,000 cycles after its last cell, and
+both mutants pass the run, as the arguments predict. The run is an extra
+bench of the sign-off's configuration, since the design's twelve bench runs
+are the most that a bench may hold, so the ``bench`` check itself does not
+run it. The coverage and mutant checks run it, and each requires it to
+pass.
 
 Clock tree review
 -----------------
@@ -383,3 +392,128 @@ it was routed.
      - The route repair stage buffers each failing SRAM input beside its
        pin, as the B stepping's ECO did.
      - signoff ``antenna``; run r11: no net fails
+
+Fourth clock tree review
+------------------------
+
+The fourth ``core_clk`` tree (plan, sections The fourth tree and Budget) was
+reviewed on its clock tree stage built on release 1.0's placement, after
+the stage's own repair. Every figure below comes from placement estimates
+with the slow, fast and typical Liberty and the SRAMs' typical view, so
+they are estimates. Nothing was routed or extracted for the review.
+``scripts/clock_tree.sh`` on the same database read 2.412 to 2.924 ns and a
+skew of 0.512 ns at the slow corner, and passed in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Clock slew at typical. The sizing lets a cell reach 0.45 ns of
+       output slew at the slow corner, which is about 0.29 ns at typical.
+       On the built tree 797 pin transitions of the ``core_clk`` tree read
+       over 150 ps at typical (worst 0.263 ns, 0.406 ns at the slow
+       corner), 555 of them at inverter and buffer inputs and 78 at clock
+       pins of registers and clones. We did not split them by driver.
+       The SDC sets no clock path limit, so no stage of the flow sees
+       them, and routing will add to them.
+     - serious
+     - The sign-off holds the register clock pins to 150 ps at typical
+       (11,483 pins in release 1.0), and the tree's own pins to the
+       0.75 ns limit of every net. The 78 register pins over 150 ps sat
+       behind leaves of up to 0.056 pF, spread over 100 um bins. Each
+       leaf is now split until its estimate is under 0.035 pF, below
+       release 1.0's worst leaf (0.047 pF, 145.6 ps). On the same
+       placement the worst register clock pin then read 0.110 ns at
+       typical on estimates (run record r14). The sizing limit of
+       0.45 ns stays, since it bounds no register pin.
+     - signoff ``clocks`` (slew at typical), ``electrical``; run r15
+   * - Sizing of light cells. No cell came out as ``clkinv_4``. 210 of 291
+       sub-taps, 43 of 81 taps and 5 of 24 second-level inverters became
+       ``clkinv_8``, and the straight-line fits ignore the slower input
+       slew that a smaller inverter hands to the next level.
+     - minor
+     - None beyond the slew limit above. The plan should say that
+       ``clkinv_4`` is not used on this placement.
+     - ``scripts/clock_tree.sh``
+   * - Clock gate enable at the clones. The six gates have 1,419
+       ``sdlclkp_4`` clones (570 engine, 449 projector, 323 update, 38
+       output, 31 update hop, 8 classifier). The stage's
+       ``repair_design`` split the enable nets so that no net drives more
+       than 14 clones. The worst ``GATE`` setup at the slow corner is
+       +0.765 ns on projector clones, the worst endpoint of the block, and
+       ``SCE`` has +4.23 ns. Hold at the fast corner is at least +0.41 ns.
+       The stage's setup repair raised the projector clones from +0.474 ns,
+       so the 0.5 ns margin covers them, and about +0.29 ns remains at
+       12.121 ns.
+     - minor
+     - None. These endpoints are to be followed at global route, where
+       the enable nets get their real length.
+     - signoff ``slack``
+   * - Scan shift through gated registers. With the shift SDC
+       (``test_mode`` and ``scan_en`` at 1) every clone passes the clock
+       through ``SCE``. The worst hold is +0.05 ns at the fast corner, and
+       no endpoint is under zero at either corner. The worst setup is
+       +18.5 ns.
+     - none
+     - None.
+     - ``scripts/scan_shift.sh``, signoff ``slack`` (shift)
+   * - SRAM clock pins. The 20 pins arrive at 2.49 to 2.77 ns late at the
+       slow corner and 1.10 to 1.22 ns at the fast one, inside the
+       registers' spread. The read half cycle into the capture registers
+       has at least +4.95 ns, the launch registers into the macro inputs
+       at least +9.49 ns, and hold at the macro inputs at the fast corner
+       at least +0.11 ns (``addr1`` of grid bank 3).
+     - none
+     - None.
+     - signoff ``slack``, ``scripts/clock_tree.sh``
+   * - Port registers against the mean. The register mean that the SDC
+       uses is 2.577 ns at the slow corner and 1.094 ns at the fast one.
+       The stream port registers lie about 0.09 ns before the mean of all
+       sinks. Port paths have at least +1.02 ns of setup and +0.09 ns of
+       hold on the stream ports and +7.35 ns and +0.06 ns on the register
+       port.
+     - none
+     - None.
+     - ``scripts/clock_tree.sh``, signoff ``clocks``, ``slack``
+   * - ``axil_clk`` against the core mean. The seven ``clkbuf_4`` cells
+       are placed by the slow corner alone. The register mean is 0.108 ns
+       before the core mean at the slow corner, 0.159 ns at typical and
+       0.171 ns at the fast corner, because the buffer chain speeds up
+       more than the inverter tree. Paths between the clocks still have
+       +0.12 ns of hold at the fast corner.
+     - minor
+     - None now. If hold between the clocks tightens after routing, the
+       balance should aim at the mean of the two corners.
+     - signoff ``slack`` (hold at the fast corner)
+   * - Hold at the fast corner with the new skew. After the stage's hold
+       repair (47 buffers) the worst hold is +0.05 ns in both clocks and
+       no endpoint fails. Setup is +0.765 ns at worst.
+     - none
+     - None.
+     - signoff ``slack``
+   * - Non-default rule on met3 and met4. It is on 416 nets with about
+       103 mm of half-perimeter length, so the doubled spacing takes about
+       one track more over roughly 0.1 m, near 1% of the met3 and met4
+       tracks outside the macros. Global route was not run for the
+       review.
+     - minor
+     - Global route of this tree with the rule dropped it from a trunk net
+       to relieve overflow and ran its first pass for over 20 minutes,
+       against 2.3 minutes without it. The rule was taken off (plan,
+       section The fourth tree).
+     - run record r14
+   * - Budget against the routed targets. The estimates meet the budget
+       (2.412 to 2.924 ns, skew 0.512 ns), but release 1.0's routing
+       growth of 0.27 ns of skew would end at 0.78 ns, over 0.7 ns. The
+       budget also quotes the mean of every sink's latest arrival
+       (2.706 ns), while the port delays count from the register mean
+       midway between early and late (2.577 ns).
+     - minor
+     - None before routing. The plan's check at global route (about
+       3.1 ns and 0.55 ns) should stay a stop, and the budget should
+       name the mean that the SDC uses.
+     - ``scripts/clock_tree.sh`` at global route and on the routed block

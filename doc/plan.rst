@@ -706,160 +706,368 @@ at 4.76 to 5.47 ns. Eleven ``clkbuf_16`` stages alone take 4.6 ns, so no
 setting of the tree builder that keeps that depth can meet 3.3 ns.
 
 The ``core_clk`` tree is therefore built by script in the clock tree stage,
-with the same number of stages from the ``clk`` pin to every sink:
+with the same number of stages from the ``clk`` pin to every sink. The third
+attempt (runs r09 to r13) was an inverter H-tree: a root inverter at the
+``clk`` pin, two trunk inverters at the band centre, two first-level and
+eight second-level inverters, 32 taps of six sub-taps each, and leaves of at
+most 12 registers in 50 um bins, where every clock gate was cloned once for
+each leaf of its registers. Routed in release 1.0 (run r13) it read 2.849 to
+3.677 ns at the slow corner, a skew of 0.829 ns.
+
+Reading of the third tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table follows the earliest and the latest 1% of the 11,368 sinks (114
+each) through release 1.0's routed tree, extracted at the slow corner with
+the 5% derate (``scripts/tree_levels.tcl`` and ``scripts/tree_levels.py`` on
+run r13's database). Each figure is the mean over the group's paths. Load
+is the cell's output load in fF, pins and wire, and the wire delay is the
+time from the driver's output to the cell's input.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Cell
-     - Count
-     - Place
-     - Drives
+     - Fanout, early / late
+     - Load (fF), early / late
+     - Input slew (ns), early / late
+     - Cell delay (ns), early / late
+     - Input arrival (ns), early / late
    * - root
      - ``clkinv_16``
-     - 1
-     - at the ``clk`` pin, south centre
-     - the trunk to the band centre, about 1,000 um
+     - 2
+     - 333
+     - 0.200
+     - 0.336
+     - 0.156
    * - trunk
      - ``clkinv_16``
-     - 2
-     - band centre
-     - one first-level cell each, 954 um to the west or east
-   * - H-tree 1
+     - 1
+     - 271 / 298
+     - 0.374
+     - 0.377 / 0.392
+     - 0.565 / 0.566
+   * - first level
      - ``clkinv_16``
-     - 2
-     - a quarter of the core width in
-     - two second-level cells, 477 um each way
-   * - H-tree 2
+     - 4
+     - 383 / 400
+     - 0.310 / 0.341
+     - 0.448 / 0.473
+     - 1.007 / 1.034
+   * - second level
      - ``clkinv_16``
-     - 8
-     - two at each place between column pairs
-     - the four tap inverters of one column, 238 um across and 222 um up or
-       down
+     - 4
+     - 318 / 388
+     - 0.397 / 0.421
+     - 0.437 / 0.496
+     - 1.478 / 1.544
    * - tap
      - ``clkinv_16``
-     - 32
-     - two for each half of the eight 477 um columns of the band, each
-       halfway between the centre of the half and the centre of its
-       sub-taps
-     - six sub-taps
+     - 6
+     - 344 / 572
+     - 0.336 / 0.403
+     - 0.423 / 0.620
+     - 1.941 / 2.072
    * - sub-tap
      - ``clkinv_16``
-     - 192
-     - centre of its leaves
-     - the leaves of its share of the tap's region
+     - 4.2 / 12.0
+     - 42 / 161
+     - 0.347 / 0.585
+     - 0.200 / 0.408
+     - 2.377 / 2.706
    * - leaf
-     - ``clkbuf_8``, a clone of the clock gate (``sdlclkp_4``), or
-       ``clkbuf_8`` for an SRAM pin
-     - about 1,830
-     - centre of its sinks
-     - at most 12 registers of one kind in a 50 um bin, or one SRAM pin
+     - ``clkbuf_8`` and gate clones / gate clones only
+     - 3.4 to 6.2 / 10.9
+     - 12 to 20 / 37
+     - 0.094 to 0.118 / 0.238
+     - 0.251 to 0.377 / 0.494
+     - 2.544 to 2.657 / 3.119
+   * - register pin
+     -
+     -
+     -
+     - 0.112 / 0.199
+     -
+     - 2.918 / 3.615
 
-Run r10 routed the first version of this tree, with one trunk inverter,
-four second-level inverters and sixteen taps of twelve sub-taps each. At
-the slow corner, extracted, 181 sub-tap inputs, 15 tap outputs and one
-first-level input were over the 0.75 ns slew limit (worst 0.962 ns at a
-sub-tap input): each tap drove twelve ``clkinv_16`` inputs over about
-1,000 um of met3. The trunk, the second level and the taps were therefore
-doubled in place, so that no inverter of the tree drives more than six
-``clkinv_16`` inputs; the count of stages is unchanged. On run r10's
-placement, with met3 estimates at the slow corner after the tree stage,
-the worst sub-tap input went from 0.925 to 0.522 ns, the worst tap output
-from 0.923 to 0.521 ns, and no pin of the tree above the leaves reads over
-0.53 ns. The clock tree check on the same estimates read ``core_clk`` at
-2.775 to 3.332 ns (skew 0.557 ns) and ``axil_clk`` 0.09 ns before the
-core mean. Doubling only the taps, with four second-level inverters,
-left every tap input at 0.76 ns on those estimates.
+The earliest sinks sit under the taps of column 7 and the outer halves of
+column 0, where a tap serves 69 to 193 registers, and 33 of them hang from
+``clkbuf_8`` leaves of about three registers. The latest 1% are gated
+registers under ``clk_tap_buffer_2_1_1`` and ``clk_tap_buffer_2_0_0`` in
+the dense engine columns. Down to the second level the two groups differ by
+0.07 ns. The tap, sub-tap and leaf levels make the rest, 0.20, 0.21 and
+0.12 to 0.24 ns of cell delay: these taps carried 0.33 pF of wire to six
+sub-taps, one of them 570 um away beyond the macro row, their sub-taps
+twelve leaves each against four, and their leaves clock gates of eleven
+registers against buffers of three. Every tap drove six sub-taps whatever
+its 69 to 766 registers, so the taps saw like pin loads and the sub-taps
+did not. The same levels make the 0.38 ns over 3.3 ns, since the top four
+levels bring the clock to the taps at about 2.0 ns in both groups.
 
-Six inverting stages bring the true clock to the leaves. Inverters are used
-because a ``clkinv_16`` is about 40% faster than a ``clkbuf_16`` at the same
-load and input slew (0.30 against 0.53 ns at 0.2 pF and 0.3 ns in).
-
-Every clock gate is cloned once for each leaf of its registers, with the
-same ``GATE`` and ``SCE`` nets, so that a gate stands where a free register
-has its leaf buffer. A gated register and a free register then see the
-same seven cells. About 1,380 clones replace the six gates. Sinks beyond the
-macros (the port-0 registers in the outer channels, the ``clk0`` pins) get
-sub-taps of their own, so that no sub-tap sits across a macro from half of
-its leaves. Each SRAM pin has its own ``clkbuf_8`` leaf just outside the
-macro halo, fed from the nearest sub-tap.
-
-The register density of the band varies by a factor of ten between
-columns, from 144 to 1,459 registers a tap. A tap therefore drives twelve
-sub-taps whatever its registers, and the sub-taps share them. The leaf size
-is set by the clock slew limit of 150 ps at the typical corner. Leaves of
-20 registers in 80 um bins left 7,546 register clock pins over it on run
-r09's placement, and leaves of 12 in 50 um bins 171, most of them the
-``axil_clk`` registers before their own tree. A trim that stepped early
-taps one inverter size down moved a tap by about 0.3 ns, twice its window,
-and was dropped. The ``axil_clk`` tree, 135 registers beside the register
-port, is left to the tree builder and then delayed at its root to the
-``core_clk`` mean in ``clkbuf_4`` steps.
-
-The budget below is read from the slow Liberty with the 5% late derate,
-for the latest path of the first prototype (leaves of 20) on the placement
-of run r07, with placement estimates on met4:
+Routing added the rest. At the tree stage (placement estimates) the same
+tree read 2.775 to 3.332 ns, and from there to the routed figures the mean
+grew by 0.17 ns and the latest sink by 0.35 ns. The latest taps' wire went
+from 0.22 to 0.33 pF, and the trunk and first-level wires from 0.21 to
+0.23 to 0.26 pF, while their lengths stayed within 15% of the spanning
+length of their pins:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - met1 (um)
+     - met2 (um)
+     - met3 (um)
+     - met4 (um)
+     - Routed / spanning length
+   * - root
+     - 0
+     - 3
+     - 304
+     - 949
+     - 1.28
+   * - trunk
+     - 124
+     - 105
+     - 1,776
+     - 199
+     - 1.15
+   * - first level
+     - 0
+     - 29
+     - 1,903
+     - 300
+     - 1.15
+   * - second level
+     - 43
+     - 156
+     - 2,221
+     - 5,444
+     - 0.86
+   * - tap
+     - 375
+     - 900
+     - 13,968
+     - 13,778
+     - 1.00
+   * - sub-tap
+     - 1,372
+     - 5,022
+     - 34,166
+     - 25,830
+     - 0.95
+   * - leaf
+     - 60,350
+     - 52,696
+     - 516
+     - 75
+     - 0.93
+
+The spanning length is that of the minimum rectilinear spanning tree over
+the pins, which a Steiner route can undercut. The tree's long horizontal
+runs lie on met3 at the default spacing, where the extracted wire carries
+about 0.22 fF a micron against the 0.2 fF of the placement estimate, and
+more beside dense signal routing.
+
+The fourth tree
+~~~~~~~~~~~~~~~
+
+The fourth tree keeps the inverter H-tree above the taps and the count of
+stages, and changes how each level is filled. Every level below the trunk
+has as many cells as its loads need, each cell drives about the same load,
+and cells whose load comes out light are sized down so that they do not run
+early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Place
+     - Drives
+   * - root
+     - ``clkinv_16``
+     - at the ``clk`` pin, south centre
+     - the two trunk inverters, about 950 um up to the band centre
+   * - trunk
+     - ``clkinv_16``, 2
+     - band centre
+     - the first-level inverters of one half of the core, 954 um west or
+       east
+   * - first level
+     - ``clkinv_16``, ``clkinv_8`` or ``clkinv_4`` by load, one for every
+       four second-level inverters of a column pair
+     - a quarter of the core width in
+     - the second-level inverters of one column pair, 477 um away
+   * - second level
+     - as above, one for every four taps of a column
+     - between the two columns of a pair, at the band centre
+     - the taps of one column
+   * - tap
+     - as above, one for every four sub-taps of a region, or more where
+       the estimated load would pass 0.25 pF
+     - centre of its sub-taps, inside the band
+     - the sub-taps of one region: the band part of a 477 um column, or the
+       sinks beyond the macro row at either end of it
+   * - sub-tap
+     - as above, one for every six leaves of a region, or more where the
+       estimated load would pass 0.15 pF
+     - centre of its leaves
+     - its leaves
+   * - leaf
+     - a clone of the clock gate (``sdlclkp_4``, at most 8 registers),
+       ``clkbuf_4`` (at most 12 free registers) or ``clkbuf_8`` (one SRAM
+       clock pin)
+     - centre of its sinks
+     - the registers of one kind in one 100 um bin, split into near-equal
+       groups, and split again while a group's estimated load passes
+       0.035 pF
+
+Groups at every level come from recursive bisection across the longer
+extent, so that the loads of a level differ by about one cell. A tap for
+the sinks beyond a macro row stands at the band edge facing them, so that
+its run through the macro channel loads no tap of the band. Free registers
+take ``clkbuf_4`` leaves, whose delay follows the clock gate's within about
+0.05 ns at these loads, where the third tree's ``clkbuf_8`` ran about
+0.1 ns early. The leaf load keeps the clock slew at the register pins under
+the 150 ps typical limit: a ``clkbuf_4`` has about the output slew of a
+``sdlclkp_4`` at the same load, and the third tree's gate leaves of up to
+0.047 pF read at most 145.6 ps. The estimate counts 0.002 pF a register
+clock pin and 0.2 fF a micron of the spanning length from the leaf. Without
+the cap, leaves of up to 0.056 pF in the 100 um bins left 78 register clock
+pins over 150 ps at typical on estimates (Design review, section Fourth
+clock tree review).
+
+Whole cells leave some loads light, as in a region with seven leaves or a
+column with five taps. Each cell from the first level down therefore takes
+the inverter (``clkinv_16``, ``clkinv_8`` or ``clkinv_4``) whose delay at
+its estimated load comes nearest the level's target, the delay of a
+``clkinv_16`` at the 90th percentile of the level's loads, with an output
+slew under 0.45 ns at the slow corner. The estimate is the inputs plus
+0.2 fF a micron of the spanning length of the pins, and the delay and slew
+are straight-line fits to the slow Liberty with the 5% derate at 0.3 ns
+input slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Input (fF)
+     - Delay (ns, load in pF)
+     - Output slew (ns)
+   * - ``clkinv_16``
+     - 38.3
+     - 0.16 + 0.82 C
+     - 0.04 + 0.98 C
+   * - ``clkinv_8``
+     - 20.4
+     - 0.17 + 1.35 C
+     - 0.03 + 1.80 C
+   * - ``clkinv_4``
+     - 10.3
+     - 0.21 + 2.40 C
+     - 0.02 + 3.30 C
+
+The sizing runs from the sub-taps up, since each level's inputs load the
+level above. A trim by measured arrivals was tried first on the same
+placement and dropped, because ``replace_cell`` leaves the estimates of the
+nets that it touches stale and the trim then read branches up to 0.09 ns
+early (run record r14).
+
+A non-default rule of twice the default spacing on the tree nets above
+the leaves was tried to take the coupling to dense signal routing off the
+long met3 runs. The global router could not honour it. With the rule on
+met1 to met4 it dropped it from four nets, two of them first-level nets,
+and with the rule on met3 and met4 alone from a trunk net, in both cases
+to relieve overflow, and its first pass ran over 20 minutes against
+3.5 minutes without the rule (run record r14). The tree therefore routes
+with the default rule, on met3 and met4 above the leaves and on met1 to
+met4 at the pins, like every signal. Width would not pay either, since
+wire resistance adds under 0.08 ns to any level.
+
+Budget
+~~~~~~
+
+The budget is read from the slow Liberty with the 5% late derate, on run
+r13's placement with placement estimates at the tree stage, along the
+latest 1% of sinks. The routing growth is what release 1.0 showed from the
+tree stage to the routed tree, 0.35 ns at the latest sink and 0.27 ns of
+skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Fanout
      - Load (pF)
      - Delay (ns)
-     - Arrival (ns)
-     - Skew allowed (ns)
+     - Latest input arrival (ns)
    * - port
+     -
      - 0.04
-     - 0.15
-     - 0.15
-     - 0
+     - 0.16
+     -
    * - root
-     - 0.18
-     - 0.24
-     - 0.39
-     - 0
+     - 2
+     - 0.29
+     - 0.34
+     - 0.16
    * - trunk
-     - 0.36
-     - 0.36
-     - 0.75
-     - 0
-   * - H-tree 1
-     - 0.21
-     - 0.35
-     - 1.10
-     - 0.05
-   * - H-tree 2
+     - 4
      - 0.37
-     - 0.38
-     - 1.48
-     - 0.05
+     - 0.42
+     - 0.53
+   * - first level
+     - 2 to 4
+     - 0.19 to 0.25
+     - 0.33 to 0.39
+     - 1.00
+   * - second level
+     - 2 to 4
+     - 0.16 to 0.36
+     - 0.31 to 0.42
+     - 1.38
    * - tap
-     - 0.2 to 0.5
-     - 0.32 to 0.60
-     - 1.8 to 2.1
-     - 0.15
+     - 1 to 4
+     - 0.10 to 0.36
+     - 0.26 to 0.44
+     - 1.77
    * - sub-tap
-     - 0.02 to 0.25
-     - 0.2 to 0.45
-     - 2.0 to 2.5
-     - 0.2
+     - 3 to 6
+     - 0.03 to 0.16
+     - 0.17 to 0.31
+     - 2.17
    * - leaf
-     - 0.005 to 0.06
-     - 0.2 to 0.5
-     - 2.3 to 3.0
-     - 0.25
+     - 1 to 12
+     - 0.004 to 0.056
+     - 0.24 to 0.53
+     - 2.48
+   * - register pin
+     -
+     -
+     -
+     - 2.87 (earliest 1%: 2.52)
 
-On met4 the budget leaves about 0.3 ns of insertion for routing, and the
-skew allowances add to 0.7 ns. The router takes clock wires on met3 and
-met4, and met3 has 45% more capacitance a micron (0.215 against 0.148 fF).
-On met3 estimates the tree of 12-register leaves reads 3.21 to 3.87 ns
-(mean 3.65 ns, skew 0.66 ns) on run r09's placement, and 3.08 ns mean on
-met4. Seven stages of about 0.45 ns at the slow corner do not fit in
-3.3 ns once the wires are on met3, so the insertion target is missed on
-this third attempt; the routed figure is in the run records. Fewer stages
-would need a larger fanout a stage, and so slower slews, or clock wires on
-met5, which carries the power grid.
+At the tree stage every sink arrives between 2.412 and 2.924 ns (mean
+2.706 ns, skew 0.512 ns). With release 1.0's routing growth the latest
+sink would reach 3.27 ns, inside 3.3 ns, and the skew 0.78 ns, over
+0.7 ns. The skew therefore rests on the routing growth being more even
+than in release 1.0, where the dense engine columns grew by 0.36 to
+0.39 ns and column 7 by 0.04 to 0.08 ns. That growth came from the wire
+of heavily loaded taps and sub-taps (the latest taps' wire grew from 0.22
+to 0.33 pF), and the fourth tree's taps and sub-taps carry about a third
+of that wire, while no tap or sub-tap of the band carries a macro channel.
+The tree is judged again at global route, where it must read about 3.1 ns
+and 0.55 ns to leave room for the detailed routing.
+
+One stage fewer was weighed and left out. The count of inversions must stay
+even, so a stage fewer means two inverters fewer, and the levels from the
+trunk to the leaves would then need a fanout of about 25 to reach 1,700
+leaves. A ``clkinv_16`` driving 25 inputs and their wire reads over
+0.75 ns of slew. Replacing one inverter level by a ``clkbuf_16`` saves its
+input load but costs about 0.25 ns of delay, which is what the level
+saves.
 
 Repair margins
 --------------

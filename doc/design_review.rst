@@ -501,10 +501,11 @@ skew of 0.512 ns at the slow corner, and passed in both modes.
        tracks outside the macros. Global route was not run for the
        review.
      - minor
-     - Global route of this tree with the rule dropped it from a trunk net
-       to relieve overflow and ran its first pass for over 20 minutes,
-       against 2.3 minutes without it. The rule was taken off (plan,
-       section The fourth tree).
+     - Global route of the version before this one, with the rule on met3
+       and met4, dropped it from a trunk net to relieve overflow and was
+       still in its first pass after 16 minutes and 73 extra iterations.
+       This tree without the rule took 2.3 minutes and 19 iterations. The
+       rule was taken off (plan, section The fourth tree).
      - run record r14
    * - Budget against the routed targets. The estimates meet the budget
        (2.412 to 2.924 ns, skew 0.512 ns), but release 1.0's routing

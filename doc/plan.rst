@@ -980,8 +980,9 @@ the leaves was tried to take the coupling to dense signal routing off the
 long met3 runs. The global router could not honour it. With the rule on
 met1 to met4 it dropped it from four nets, two of them first-level nets,
 and with the rule on met3 and met4 alone from a trunk net, in both cases
-to relieve overflow, and its first pass ran over 20 minutes against
-3.5 minutes without the rule (run record r14). The tree therefore routes
+to relieve overflow. Its first pass took 34 minutes in the first case and
+had not ended after 16 minutes and 73 extra iterations in the second,
+against 2.3 minutes and 19 iterations without the rule (run record r14). The tree therefore routes
 with the default rule, on met3 and met4 above the leaves and on met1 to
 met4 at the pins, like every signal. Width would not pay either, since
 wire resistance adds under 0.08 ns to any level.
@@ -1014,52 +1015,55 @@ skew.
      - 0.34
      - 0.16
    * - trunk
-     - 4
-     - 0.37
-     - 0.42
+     - 4 to 5
+     - 0.37 to 0.41
+     - 0.42 to 0.44
      - 0.53
    * - first level
-     - 2 to 4
-     - 0.19 to 0.25
-     - 0.33 to 0.39
-     - 1.00
+     - 3 to 4
+     - 0.19 to 0.27
+     - 0.35 to 0.40
+     - 1.03
    * - second level
-     - 2 to 4
-     - 0.16 to 0.36
-     - 0.31 to 0.42
-     - 1.38
+     - 3 to 4
+     - 0.17 to 0.32
+     - 0.32 to 0.43
+     - 1.42
    * - tap
      - 1 to 4
-     - 0.10 to 0.36
-     - 0.26 to 0.44
-     - 1.77
+     - 0.01 to 0.25
+     - 0.18 to 0.41
+     - 1.85
    * - sub-tap
-     - 3 to 6
-     - 0.03 to 0.16
-     - 0.17 to 0.31
-     - 2.17
+     - 2 to 6
+     - 0.01 to 0.14
+     - 0.11 to 0.26
+     - 2.27
    * - leaf
-     - 1 to 12
-     - 0.004 to 0.056
-     - 0.24 to 0.53
-     - 2.48
+     - 1 to 11
+     - 0.003 to 0.032
+     - 0.23 to 0.44
+     - 2.49
    * - register pin
      -
      -
      -
-     - 2.87 (earliest 1%: 2.52)
+     - 2.90 (earliest 1%: 2.53)
 
-At the tree stage every sink arrives between 2.412 and 2.924 ns (mean
-2.706 ns, skew 0.512 ns). With release 1.0's routing growth the latest
-sink would reach 3.27 ns, inside 3.3 ns, and the skew 0.78 ns, over
-0.7 ns. The skew therefore rests on the routing growth being more even
-than in release 1.0, where the dense engine columns grew by 0.36 to
-0.39 ns and column 7 by 0.04 to 0.08 ns. That growth came from the wire
-of heavily loaded taps and sub-taps (the latest taps' wire grew from 0.22
-to 0.33 pF), and the fourth tree's taps and sub-taps carry about a third
-of that wire, while no tap or sub-tap of the band carries a macro channel.
-The tree is judged again at global route, where it must read about 3.1 ns
-and 0.55 ns to leave room for the detailed routing.
+At the tree stage every sink arrives between 2.322 and 2.918 ns (mean
+2.724 ns, skew 0.596 ns), and the twenty SRAM clock pins lie inside that
+window. With release 1.0's routing growth the latest sink would reach
+3.27 ns, inside 3.3 ns, but the skew would reach 0.87 ns, over 0.7 ns. An
+earlier version of the tree (sub-taps of up to six leaves and taps of up
+to four sub-taps, without the load limits) read 2.412 to 2.924 ns at the
+tree stage and 2.463 to 3.164 ns (skew 0.701 ns) on global-route
+estimates, so most of the skew growth already shows at global route. It
+comes from the dense engine columns, where the latest tap's wire went from
+0.10 to 0.22 pF and the trunk-to-first-level wire added 0.09 ns. The
+budget therefore meets the insertion delay with about 0.03 ns to spare and
+misses the skew by the routing growth (run record r14). The block's
+register mean, from which the port delays count, read 2.594 ns at the
+tree stage, 0.13 ns before the mean of all sinks that the table uses.
 
 One stage fewer was weighed and left out. The count of inversions must stay
 even, so a stage fewer means two inverters fewer, and the levels from the

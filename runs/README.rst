@@ -148,6 +148,15 @@ Runs
      - 0 (32.72% of the routing resources used)
      - 0 router violations; DRC and LVS clean; 0 antenna nets; no slew, capacitance or fanout pin over its limit
      - 50.7% utilization; ECO touched 1 cell (0.001%)
+   * - r14 (fourth clock tree, trials on r13's placement)
+     - f27d83f and the versions before it
+     - clock tree stage (eight versions); global route of three
+     - +0.90 after the tree (version h); +0.61 after global-route repair (version f)
+     - 0.00
+     - +0.05 after the tree and after global-route repair
+     - 0 for version f without the non-default rule; not ended with it
+     - not run
+     - 50% utilization after the tree
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::

@@ -706,13 +706,161 @@ at 4.76 to 5.47 ns. Eleven ``clkbuf_16`` stages alone take 4.6 ns, so no
 setting of the tree builder that keeps that depth can meet 3.3 ns.
 
 The ``core_clk`` tree is therefore built by script in the clock tree stage,
-with the same number of stages from the ``clk`` pin to every sink. The third
-attempt (runs r09 to r13) was an inverter H-tree: a root inverter at the
-``clk`` pin, two trunk inverters at the band centre, two first-level and
-eight second-level inverters, 32 taps of six sub-taps each, and leaves of at
-most 12 registers in 50 um bins, where every clock gate was cloned once for
-each leaf of its registers. Routed in release 1.0 (run r13) it read 2.849 to
-3.677 ns at the slow corner, a skew of 0.829 ns.
+with the same number of stages from the ``clk`` pin to every sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Count
+     - Place
+     - Drives
+   * - root
+     - ``clkinv_16``
+     - 1
+     - at the ``clk`` pin, south centre
+     - the trunk to the band centre, about 1,000 um
+   * - trunk
+     - ``clkinv_16``
+     - 2
+     - band centre
+     - one first-level cell each, 954 um to the west or east
+   * - H-tree 1
+     - ``clkinv_16``
+     - 2
+     - a quarter of the core width in
+     - two second-level cells, 477 um each way
+   * - H-tree 2
+     - ``clkinv_16``
+     - 8
+     - two at each place between column pairs
+     - the four tap inverters of one column, 238 um across and 222 um up or
+       down
+   * - tap
+     - ``clkinv_16``
+     - 32
+     - two for each half of the eight 477 um columns of the band, each
+       halfway between the centre of the half and the centre of its
+       sub-taps
+     - six sub-taps
+   * - sub-tap
+     - ``clkinv_16``
+     - 192
+     - centre of its leaves
+     - the leaves of its share of the tap's region
+   * - leaf
+     - ``clkbuf_8``, a clone of the clock gate (``sdlclkp_4``), or
+       ``clkbuf_8`` for an SRAM pin
+     - about 1,830
+     - centre of its sinks
+     - at most 12 registers of one kind in a 50 um bin, or one SRAM pin
+
+Run r10 routed the first version of this tree, with one trunk inverter,
+four second-level inverters and sixteen taps of twelve sub-taps each. At
+the slow corner, extracted, 181 sub-tap inputs, 15 tap outputs and one
+first-level input were over the 0.75 ns slew limit (worst 0.962 ns at a
+sub-tap input): each tap drove twelve ``clkinv_16`` inputs over about
+1,000 um of met3. The trunk, the second level and the taps were therefore
+doubled in place, so that no inverter of the tree drives more than six
+``clkinv_16`` inputs; the count of stages is unchanged. On run r10's
+placement, with met3 estimates at the slow corner after the tree stage,
+the worst sub-tap input went from 0.925 to 0.522 ns, the worst tap output
+from 0.923 to 0.521 ns, and no pin of the tree above the leaves reads over
+0.53 ns. The clock tree check on the same estimates read ``core_clk`` at
+2.775 to 3.332 ns (skew 0.557 ns) and ``axil_clk`` 0.09 ns before the
+core mean. Doubling only the taps, with four second-level inverters,
+left every tap input at 0.76 ns on those estimates.
+
+Six inverting stages bring the true clock to the leaves. Inverters are used
+because a ``clkinv_16`` is about 40% faster than a ``clkbuf_16`` at the same
+load and input slew (0.30 against 0.53 ns at 0.2 pF and 0.3 ns in).
+
+Every clock gate is cloned once for each leaf of its registers, with the
+same ``GATE`` and ``SCE`` nets, so that a gate stands where a free register
+has its leaf buffer. A gated register and a free register then see the
+same seven cells. About 1,380 clones replace the six gates. Sinks beyond the
+macros (the port-0 registers in the outer channels, the ``clk0`` pins) get
+sub-taps of their own, so that no sub-tap sits across a macro from half of
+its leaves. Each SRAM pin has its own ``clkbuf_8`` leaf just outside the
+macro halo, fed from the nearest sub-tap.
+
+The register density of the band varies by a factor of ten between
+columns, from 144 to 1,459 registers a tap. A tap therefore drives twelve
+sub-taps whatever its registers, and the sub-taps share them. The leaf size
+is set by the clock slew limit of 150 ps at the typical corner. Leaves of
+20 registers in 80 um bins left 7,546 register clock pins over it on run
+r09's placement, and leaves of 12 in 50 um bins 171, most of them the
+``axil_clk`` registers before their own tree. A trim that stepped early
+taps one inverter size down moved a tap by about 0.3 ns, twice its window,
+and was dropped. The ``axil_clk`` tree, 135 registers beside the register
+port, is left to the tree builder and then delayed at its root to the
+``core_clk`` mean in ``clkbuf_4`` steps.
+
+The budget below is read from the slow Liberty with the 5% late derate,
+for the latest path of the first prototype (leaves of 20) on the placement
+of run r07, with placement estimates on met4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Load (pF)
+     - Delay (ns)
+     - Arrival (ns)
+     - Skew allowed (ns)
+   * - port
+     - 0.04
+     - 0.15
+     - 0.15
+     - 0
+   * - root
+     - 0.18
+     - 0.24
+     - 0.39
+     - 0
+   * - trunk
+     - 0.36
+     - 0.36
+     - 0.75
+     - 0
+   * - H-tree 1
+     - 0.21
+     - 0.35
+     - 1.10
+     - 0.05
+   * - H-tree 2
+     - 0.37
+     - 0.38
+     - 1.48
+     - 0.05
+   * - tap
+     - 0.2 to 0.5
+     - 0.32 to 0.60
+     - 1.8 to 2.1
+     - 0.15
+   * - sub-tap
+     - 0.02 to 0.25
+     - 0.2 to 0.45
+     - 2.0 to 2.5
+     - 0.2
+   * - leaf
+     - 0.005 to 0.06
+     - 0.2 to 0.5
+     - 2.3 to 3.0
+     - 0.25
+
+On met4 the budget leaves about 0.3 ns of insertion for routing, and the
+skew allowances add to 0.7 ns. The router takes clock wires on met3 and
+met4, and met3 has 45% more capacitance a micron (0.215 against 0.148 fF).
+On met3 estimates the tree of 12-register leaves reads 3.21 to 3.87 ns
+(mean 3.65 ns, skew 0.66 ns) on run r09's placement, and 3.08 ns mean on
+met4. Seven stages of about 0.45 ns at the slow corner do not fit in
+3.3 ns once the wires are on met3, so the insertion target is missed on
+this third attempt; the routed figure is in the run records. Fewer stages
+would need a larger fanout a stage, and so slower slews, or clock wires on
+met5, which carries the power grid.
+
 
 Reading of the third tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -870,11 +1018,14 @@ runs lie on met3 at the default spacing, where the extracted wire carries
 about 0.22 fF a micron against the 0.2 fF of the placement estimate, and
 more beside dense signal routing.
 
-The fourth tree
-~~~~~~~~~~~~~~~
+A fourth tree
+~~~~~~~~~~~~~
 
-The fourth tree keeps the inverter H-tree above the taps and the count of
-stages, and changes how each level is filled. Every level below the trunk
+A fourth tree was built and routed in run r15 (commit f27d83f) and then set
+aside, because it routed worse than the third (see Outcome of the fourth
+tree below). The flow builds the third tree. This section describes the
+fourth as it was routed. It kept the inverter H-tree above the taps and the
+count of stages, and changed how each level is filled. Every level below the trunk
 has as many cells as its loads need, each cell drives about the same load,
 and cells whose load comes out light are sized down so that they do not run
 early.
@@ -1072,6 +1223,65 @@ leaves. A ``clkinv_16`` driving 25 inputs and their wire reads over
 0.75 ns of slew. Replacing one inverter level by a ``clkbuf_16`` saves its
 input load but costs about 0.25 ns of delay, which is what the level
 saves.
+
+Outcome of the fourth tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r15 routed the fourth tree from a clean checkout of f27d83f. Every
+figure below is ``core_clk`` at the slow corner with the 5% derate, from
+``scripts/clock_tree.sh`` and ``scripts/tree_levels.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree and stage
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+   * - fourth, tree stage, placement estimates
+     - 2.322
+     - 2.724
+     - 2.918
+     - 0.596
+   * - fourth, global route, estimates
+     - 2.408
+     - 2.861
+     - 3.185
+     - 0.777
+   * - fourth, routed and extracted (r15)
+     - 2.450
+     - 3.011
+     - 3.521
+     - 1.071
+   * - third, routed and extracted (r13)
+     - 2.849
+     - 3.272
+     - 3.677
+     - 0.829
+
+The latest 1% of the fourth tree sit under two taps of column 2 in the
+dense engine columns. From the tree stage to the routed block they grew by
+0.58 ns and the earliest 1% by 0.14 ns. Along the latest paths the wire
+delay into each level roughly doubled against the earliest: 0.200 against
+0.094 ns from the trunk to the first level, whose input slew read 0.603 ns,
+and 0.088 and 0.080 ns into the taps and sub-taps against 0.027 and
+0.008 ns. The trunk inverter of the west half drove five first-level
+inverters and 0.28 pF of wire (0.485 pF in all). The latest taps were
+``clkinv_8`` cells, sized down on placement estimates, whose delay rises
+1.35 ns a picofarad against 0.82 ns for a ``clkinv_16``, so the sizing that
+balanced the tree stage amplified the routing growth where it was largest.
+
+The third tree therefore stays in the flow. It routes 0.24 ns tighter in
+skew, the target that both trees miss by more, and it signs off. The fourth
+tree's insertion delay was 0.16 ns lower, still over 3.3 ns. A further
+attempt would need balance that holds through routing, such as a trim of
+the sub-taps on global-route parasitics. A prototype of such a trim, three
+damped rounds of sub-tap sizes chosen by measured arrival on a copy of
+run r15's global-route database, moved the earliest sink from 2.408 to
+2.519 ns at an unchanged latest 3.185 ns (skew 0.666 ns), on estimates. It
+would also need lighter trunk loads, for example a trunk inverter for each
+column pair.
 
 Repair margins
 --------------

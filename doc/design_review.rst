@@ -430,7 +430,8 @@ skew of 0.512 ns at the slow corner, and passed in both modes.
        placement the worst register clock pin then read 0.110 ns at
        typical on estimates (run record r14). The sizing limit of
        0.45 ns stays, since it bounds no register pin.
-     - signoff ``clocks`` (slew at typical), ``electrical``; run r15
+     - signoff ``clocks`` (slew at typical), ``electrical``; run r15:
+       worst register clock pin 109.1 ps at typical, ``clocks`` 16 of 16
    * - Sizing of light cells. No cell came out as ``clkinv_4``. 210 of 291
        sub-taps, 43 of 81 taps and 5 of 24 second-level inverters became
        ``clkinv_8``, and the straight-line fits ignore the slower input
@@ -518,3 +519,10 @@ skew of 0.512 ns at the slow corner, and passed in both modes.
        3.1 ns and 0.55 ns) should stay a stop, and the budget should
        name the mean that the SDC uses.
      - ``scripts/clock_tree.sh`` at global route and on the routed block
+
+Run r15 routed this tree and it was not kept (plan, section Outcome of the
+fourth tree). Its sign-off bore out the rows on clock slew, SRAM pins,
+port registers and hold (``slack`` 36 of 36 in both modes, hold +0.009 ns
+at the fast corner), and showed a weakness that no row foresaw: three scan
+inputs reach their first flops with no buffer, which release 1.0's hold
+buffers had hidden (run record r15).

@@ -157,6 +157,15 @@ Runs
      - 0 for version f without the non-default rule; not ended with it
      - not run
      - 50% utilization after the tree
+   * - r15 (fourth clock tree, clean checkout, make -j2 signoff)
+     - f27d83f
+     - GDS of the base; whole sign-off of the base (SIGNOFF FAIL: electrical, two slew pins and three unbuffered scan inputs); the B stepping not waited for
+     - +0.600 routed and extracted; +0.58 after global-route repair
+     - 0.00
+     - +0.009 routed and extracted, fast corner
+     - 0 (32.90% of the routing resources used)
+     - 0 router violations; DRC and LVS clean; 0 antenna nets
+     - 50.7% utilization; core_clk 2.450 to 3.521 ns, skew 1.071 ns
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::

@@ -29,7 +29,21 @@ project's own `scripts/clock_tree.sh` measures (3.677 ns against 3.3 ns and
 0.829 ns against 0.7 ns at the slow corner), after three different
 attempts. It stands in `signoff/pending` with its figure and cause. The
 `clocks` check of the sign-off (clock slew and the port registers' skew
-against the mean) passes in both revisions.
+against the mean) passes in both revisions. A fourth tree, with every level
+filled and sized by load, routed at 2.450 to 3.521 ns with 1.071 ns of
+skew in run r15 (commit f27d83f) and was not kept, since the third tree's
+skew is 0.24 ns tighter and it signs off. r15's base sign-off failed
+`electrical` on two slew pins and on three scan inputs without a buffer
+(`scan_in[2]`, `[5]` and `[7]`), which release 1.0's hold buffers had
+covered. The flow does not buffer those inputs itself, a weakness that
+stands open. The plan (section Clock tree) reads both trees level by
+level.
+
+Since release 1.0 the testbench has one more run, `back_to_back`: ten
+symbols offered without a gap, alternating the store halves, with every
+cell and every symbol's latency checked. The sign-off's coverage and mutant
+checks run it. The flow and the RTL are those of release 1.0, so its
+figures below stand.
 
 In run r13 the B stepping's sign-off that `make -j2 signoff` started beside
 the base's was ended by the kernel's out-of-memory killer (the two whole
@@ -58,8 +72,8 @@ r13 at commit 350c12e unless the row names another run.
 | testbench | every run passes | 12 runs, 16 of 16 items; gate-level 24 of 24 on the synthesized and final netlists | r13, both sign-off runs |
 | coverage | 90% of lines and branches | 100% of lines (1,737), 100% of branches (993) | r13 |
 | mutants | 85% of 30, and 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic (95%) | r13 |
-| clock insertion delay | at most 3.3 ns, slow corner | core_clk 3.677 ns (earliest 2.849 ns), SRAM clock pins 2.93 to 3.35 ns; axil_clk 2.968 ns; missed on the third attempt and its revisions (r10: 4.610 ns) | `scripts/clock_tree.sh`, r13 base and B stepping |
-| clock skew | at most 0.7 ns over every sink | core_clk 0.829 ns; axil_clk 0.041 ns, its mean 0.32 ns before the core mean; missed (r10: 1.063 ns) | `scripts/clock_tree.sh`, r13 base and B stepping |
+| clock insertion delay | at most 3.3 ns, slow corner | core_clk 3.677 ns (earliest 2.849 ns), SRAM clock pins 2.93 to 3.35 ns; axil_clk 2.968 ns; missed on the third attempt and its revisions (r10: 4.610 ns) and on the fourth, not kept (r15: 3.521 ns) | `scripts/clock_tree.sh`, r13 base and B stepping |
+| clock skew | at most 0.7 ns over every sink | core_clk 0.829 ns; axil_clk 0.041 ns, its mean 0.32 ns before the core mean; missed (r10: 1.063 ns; fourth tree, not kept, r15: 1.071 ns) | `scripts/clock_tree.sh`, r13 base and B stepping |
 | clock slew and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | clocks check passes, 16 of 16 items (worst clock pin 145.6 ps); core_clk port registers at most 0.300 ns from the core mean at the slow corner | r13 sign-off runs |
 | electrical | slew 0.75 ns, Liberty capacitance and fanout | no pin over any limit in either revision; worst slew 0.610 ns (an SRAM address input), worst SRAM output load 19.94 fF of 27.56 fF | r13 sign-off runs (r12: 14 slew pins, worst 0.877 ns) |
 | scan chains | eight, seven on core_clk and one on axil_clk | eight chains, seven of 1,621 or 1,622 flops on clk and one of 135 on axil_clk; every chain shifts (10 of 10 items) | `scripts/scan_shift.sh`, r13 final netlist |
@@ -106,7 +120,10 @@ views and their use are described in `doc/integration.rst`. Commits after
 target: the two whole sign-off runs take turns, the B stepping's views copy
 its sign-off SPEF (in r13 they were rebuilt so by hand), and the clock
 tree, scan shift and four-state checks run on the B stepping's database
-too (in r13 by hand). The release figures are r13's at 350c12e.
+too (in r13 by hand). Later commits add the `back_to_back` bench run and
+the tree reading scripts (`scripts/tree_levels.tcl` and
+`scripts/tree_levels.py`), and tried and then withdrew the fourth clock
+tree (runs r14 and r15). The release figures are r13's at 350c12e.
 
 The design is one flat level, so there is no hierarchy to time flat.
 The block's supply pins are the ends of its met5 straps on the west and east

@@ -177,6 +177,29 @@ for {set c 0} {$c < [llength $chains]} {incr c} {
 }
 puts "removed $removed_ties tie cells"
 
+# scan input buffers
+# A scan input has no load when the port buffers go in, so it gets its
+# buffer here, inside the core beside its pin. In run r15 three scan inputs
+# reached their first flop with no buffer, which the sign-off's port buffer
+# check fails; in release 1.0 hold buffers had stood there by chance.
+set core [$block getCoreArea]
+set scan_in_buffers 0
+for {set c 0} {$c < [llength $chains]} {incr c} {
+  set name "scan_in\[$c\]"
+  set port [$block findBTerm $name]
+  if {[port_inner_net $name] ne [$port getNet]} {
+    continue
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min([$core xMax] - 10 * $dbu, max([$core xMin] + 10 * $dbu, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {min([$core yMax] - 10 * $dbu, max([$core yMin] + 10 * $dbu, ([$box yMin] + [$box yMax]) / 2))}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [sta::find_net [[$port getNet] getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_in_buffer_$c -net_name scan_in_buffered_$c
+  incr scan_in_buffers
+}
+puts "$scan_in_buffers scan inputs buffered"
+
 # every scan flop on a chain
 set unstitched 0
 foreach inst [$block getInsts] {

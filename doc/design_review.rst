@@ -525,4 +525,5 @@ fourth tree). Its sign-off bore out the rows on clock slew, SRAM pins,
 port registers and hold (``slack`` 36 of 36 in both modes, hold +0.009 ns
 at the fast corner), and showed a weakness that no row foresaw: three scan
 inputs reach their first flops with no buffer, which release 1.0's hold
-buffers had hidden (run record r15).
+buffers had hidden (run record r15). The stitching stage now buffers every
+scan input.

@@ -171,8 +171,10 @@ their first flops with no buffer between. The flow never buffers these
 three ports: in release 1.0 the hold repair happened to put a buffer behind
 each (``u_sequencer/hold9835``, ``u_engine/hold10084``, ``u_regs/hold9836``),
 and with the fourth tree's clock arrivals it did not. That is a weakness of
-the flow that release 1.0's pass hid. It is listed, and not yet fixed,
-since a fix changes the netlist of the release.
+the flow that release 1.0's pass hid. Commit ded20a4 buffers every scan
+input in the stitching stage, beside its pin. On release 1.0's global
+placement the stage then buffered all eight; no full run has been made
+with it.
 
 Trial of a trim at global route
 -------------------------------

@@ -35,15 +35,16 @@ skew in run r15 (commit f27d83f) and was not kept, since the third tree's
 skew is 0.24 ns tighter and it signs off. r15's base sign-off failed
 `electrical` on two slew pins and on three scan inputs without a buffer
 (`scan_in[2]`, `[5]` and `[7]`), which release 1.0's hold buffers had
-covered. The flow does not buffer those inputs itself, a weakness that
-stands open. The plan (section Clock tree) reads both trees level by
+covered. The stitching stage now buffers every scan input (ded20a4), which
+no full run has yet been through. The plan (section Clock tree) reads both trees level by
 level.
 
 Since release 1.0 the testbench has one more run, `back_to_back`: ten
 symbols offered without a gap, alternating the store halves, with every
 cell and every symbol's latency checked. The sign-off's coverage and mutant
-checks run it. The flow and the RTL are those of release 1.0, so its
-figures below stand.
+checks run it. The RTL is release 1.0's, and the flow differs from it only
+in those scan input buffers, so the figures below are release 1.0's, at
+350c12e.
 
 In run r13 the B stepping's sign-off that `make -j2 signoff` started beside
 the base's was ended by the kernel's out-of-memory killer (the two whole
@@ -122,8 +123,9 @@ its sign-off SPEF (in r13 they were rebuilt so by hand), and the clock
 tree, scan shift and four-state checks run on the B stepping's database
 too (in r13 by hand). Later commits add the `back_to_back` bench run and
 the tree reading scripts (`scripts/tree_levels.tcl` and
-`scripts/tree_levels.py`), and tried and then withdrew the fourth clock
-tree (runs r14 and r15). The release figures are r13's at 350c12e.
+`scripts/tree_levels.py`), tried and then withdrew the fourth clock tree
+(runs r14 and r15), and buffer the scan inputs in the stitching stage. The
+release figures are r13's at 350c12e.
 
 The design is one flat level, so there is no hierarchy to time flat.
 The block's supply pins are the ends of its met5 straps on the west and east

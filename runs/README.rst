@@ -227,7 +227,7 @@ sign-off and the floorplan check (82 passed, 0 failed).
 
 Rehearsals of ``.ci/run`` on clean clones with an empty HOME, at the lowest
 priority beside run r15's sign-off, passed on commit 61383c8 in 1,155 s and
-on commit ded20a4 in 808 s: lock (not applicable outside the lead's tree),
+on commit ded20a4 in 808 s: lock (not applicable in these clones),
 design, bench (16 of 16), coverage and mutants with the ``back_to_back``
 run, the flow through detailed placement (on ded20a4 with the eight scan
 input buffers), the early sign-off and the floorplan check (82 passed, 0

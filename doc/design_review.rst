@@ -396,9 +396,9 @@ it was routed.
 Fourth clock tree review
 ------------------------
 
-The fourth ``core_clk`` tree (plan, sections The fourth tree and Budget) was
-reviewed on its clock tree stage built on release 1.0's placement, after
-the stage's own repair. Every figure below comes from placement estimates
+The fourth ``core_clk`` tree (plan, sections A fourth tree and Budget) was
+reviewed in its version f (run record r14), on its clock tree stage built
+on release 1.0's placement, after the stage's own repair. Every figure below comes from placement estimates
 with the slow, fast and typical Liberty and the SRAMs' typical view, so
 they are estimates. Nothing was routed or extracted for the review.
 ``scripts/clock_tree.sh`` on the same database read 2.412 to 2.924 ns and a

@@ -191,9 +191,18 @@ taps' load. Neither was routed.
 What was not run
 ----------------
 
-``make`` went on with the slack at 12.121 ns, the own checks, the views
-and the B stepping's ECO round and sign-off. Those steps concern a tree
-that the flow no longer builds, and the record does not wait for them.
+``make`` went on. Beside the base's checks, by the time of this record:
+
+- the base at 12.121 ns: ``slack`` 36 of 36, setup +0.127 ns;
+- the base's own checks: ``scripts/clock_tree.sh`` failed on the figures
+  above, scan shift passed 10 of 10, the four-state check 34 of 34 on the
+  synthesized and on the final netlist, and the floorplan check 82 of 82;
+- the B stepping's ECO round resized 3 cells and added 2, and the instance
+  share passed.
+
+The B stepping's sign-off and both revisions' views were still running
+when this record was written, and their results are not recorded. They
+concern a tree that the flow no longer builds.
 ``runs/signoff.csv`` in main keeps release 1.0's figures, since r15 is not
 a release. No CI rehearsal ran on f27d83f. On 61383c8, with the third tree
 back, a rehearsal of ``.ci/run`` on a clean clone with an empty HOME passed

@@ -26,7 +26,7 @@ revisions have SIGNOFF PASS from the project's sign-off command:
 One target of the specification is still missed, so the block is not
 signed off in full: the clock tree's insertion delay and skew, which the
 project's own `scripts/clock_tree.sh` measures (3.677 ns against 3.3 ns and
-0.829 ns against 0.7 ns at the slow corner), after three different
+0.829 ns against 0.7 ns at the slow corner), after four different
 attempts. It stands in `signoff/pending` with its figure and cause. The
 `clocks` check of the sign-off (clock slew and the port registers' skew
 against the mean) passes in both revisions. A fourth tree, with every level
@@ -36,8 +36,8 @@ skew is 0.24 ns tighter and it signs off. r15's base sign-off failed
 `electrical` on two slew pins and on three scan inputs without a buffer
 (`scan_in[2]`, `[5]` and `[7]`), which release 1.0's hold buffers had
 covered. The stitching stage now buffers every scan input (ded20a4), which
-no full run has yet been through. The plan (section Clock tree) reads both trees level by
-level.
+no full run has yet been through. The plan (section Clock tree) reads both
+trees level by level.
 
 Since release 1.0 the testbench has one more run, `back_to_back`: ten
 symbols offered without a gap, alternating the store halves, with every

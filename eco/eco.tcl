@@ -4,6 +4,9 @@
 # up to 0.86 ns) and capacitance at the limit
 set repair_slew_margin 5
 set repair_cap_margin 0
+# SRAM outputs are buffered from 15% under their capacitance limit, as in
+# the base's route repair, since the round's antenna diodes come after it.
+set repair_macro_cap_margin 15
 # No repair_design: in round r12-e1 it drove a clkbuf_16 and a diode at the
 # end of a long net from a clkbuf_2 that it had sized on wire-load estimates
 # (EST-0027), and sign-off read 1.785 ns there. Slew is repaired by driver

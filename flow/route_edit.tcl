@@ -3,6 +3,8 @@
 # it sources this script:
 #   repair_slew_margin, repair_cap_margin: percent below the limits that
 #     repair_design aims at (0 unless set);
+#   repair_macro_cap_margin: percent below its capacitance limit over which
+#     a macro output gets a buffer beside its pin (0 unless set);
 #   repair_rcx_rules: the OpenRCX rules of the closing extraction (the
 #     platform's unless set);
 #   repair_all_antennas: 1 to repair until no net fails the antenna check,
@@ -17,6 +19,9 @@ if {![info exists repair_slew_margin]} {
 }
 if {![info exists repair_cap_margin]} {
   set repair_cap_margin 0
+}
+if {![info exists repair_macro_cap_margin]} {
+  set repair_macro_cap_margin 0
 }
 if {![info exists repair_rcx_rules]} {
   set repair_rcx_rules $platform_dir/rcx_patterns.rules
@@ -222,7 +227,7 @@ if {$repair_design_first} {
 # 0.75 ns is the SDC's set_max_transition.
 set start [clock seconds]
 upsize_slew_drivers 0.75 $repair_slew_margin slow $reports $round
-puts "$round: [buffer_macro_outputs slow $reports $round] buffers at macro outputs over their capacitance limit"
+puts "$round: [buffer_macro_outputs slow $reports $round $repair_macro_cap_margin] buffers at macro outputs over their capacitance limit"
 step_time slew_drivers $start
 set start [clock seconds]
 repair_timing -setup -repair_tns 100 -max_buffer_percent 1

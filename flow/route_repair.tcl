@@ -10,6 +10,10 @@
 # beside its pin, and repairs antennas until no net fails.
 set repair_slew_margin 10
 set repair_cap_margin 10
+# SRAM outputs are buffered from 15% under their capacitance limit: the
+# round's antenna diodes come after the check, about 1 fF each (three
+# joined one read data net in run r16, 11% of its 27.56 fF limit).
+set repair_macro_cap_margin 15
 set repair_rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set repair_all_antennas 1
 # In run r11, two buffers that repair_design inserted here, sized on

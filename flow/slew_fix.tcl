@@ -179,24 +179,57 @@ proc upsize_slew_drivers {limit_ns margin_percent corner reports prefix} {
   return [list $swapped $buffered $left]
 }
 
-# Macro outputs over their capacitance limit at the corner: a buf_4 beside
-# each such pin, 6 um outside the macro's edge, takes the net's loads, so
-# that the macro drives only the short net to it. In run r11 the router
-# took an SRAM read data net 120 um along the macro's crowded pin edge, and
-# the pin drove 50.4 fF against 27.56 fF. Returns the number of buffers.
-proc buffer_macro_outputs {corner reports prefix} {
+# Macro outputs over margin_percent below their capacitance limit at the
+# corner: a buf_4 beside each such pin, 6 um outside the macro's edge, takes
+# the net's loads, so that the macro drives only the short net to it. In run
+# r11 the router took an SRAM read data net 120 um along the macro's crowded
+# pin edge, and the pin drove 50.4 fF against 27.56 fF. Each macro output's
+# net is read on its own: in run r16, report_check_types -violators listed
+# no pin, while its report of the net itself read an SRAM output at
+# 27.64 fF against 27.56 fF on the route repair's extraction (sign-off read
+# 27.69 fF). Every pin read goes to the report with its limit and load, and
+# a pin that no report reads stops the stage. Returns the number of buffers.
+proc buffer_macro_outputs {corner reports prefix {margin_percent 0}} {
   set file $reports/${prefix}_macro_capacitance.txt
-  report_check_types -max_capacitance -violators -corner $corner > $file
+  set report [open $file w]
+  puts $report "macro output pins at the $corner corner, margin $margin_percent%: pin, limit, load (pF), buffered"
   set names {}
-  set channel [open $file]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      if {[lsearch -exact $names $name] < 0} {
-        lappend names $name
+  set read 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
       }
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      sta::redirect_string_begin
+      report_check_types -max_capacitance -corner $corner -net [[$iterm getNet] getName] -digits 5
+      set text [sta::redirect_string_end]
+      set found 0
+      foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+\((MET|VIOLATED)\)} $line -> name limit load]
+            && $name eq $pin_name} {
+          set found 1
+          set over [expr {$load > $limit * (1.0 - $margin_percent / 100.0)}]
+          puts $report "$name $limit $load [expr {$over ? "yes" : "no"}]"
+          if {$over} {
+            lappend names $name
+          }
+        }
+      }
+      if {!$found} {
+        close $report
+        utl::error FLW 90 "no capacitance check read for $pin_name at the $corner corner"
+      }
+      incr read
     }
   }
-  close $channel
+  close $report
+  if {$read == 0} {
+    utl::error FLW 91 "no macro output pin read at the $corner corner"
+  }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set count 0
   foreach name $names {

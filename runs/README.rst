@@ -166,6 +166,15 @@ Runs
      - 0 (32.90% of the routing resources used)
      - 0 router violations; DRC and LVS clean; 0 antenna nets
      - 50.7% utilization; core_clk 2.450 to 3.521 ns, skew 1.071 ns
+   * - r16 (release 1.1 attempt, clean checkout, make -j2 signoff)
+     - 58a6ccf
+     - GDS of the base; whole sign-off of the base (SIGNOFF FAIL: electrical, one SRAM output at 27.69 fF against 27.56 fF, which the route repair's report had not listed); stopped during the B stepping's sign-off
+     - +0.780 routed and extracted; +0.60 after global-route repair
+     - 0.00
+     - +0.048 routed and extracted, fast corner
+     - 0 (32.72% of the routing resources used)
+     - 0 router violations; DRC and LVS clean; 0 antenna nets
+     - 50.7% utilization
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::

@@ -1313,7 +1313,11 @@ rules for the fast one), each in an OpenROAD session of its own, and one
 repair round reads them: the driver of each net over 0.675 ns one size up,
 or a ``buf_16`` halfway to the loads where the driver is the largest of its
 family (run r12's ``buf_8`` split buffers read 0.877 and 0.765 ns once
-routed); a ``buf_4`` beside each SRAM output over its capacitance limit;
+routed); a ``buf_4`` beside each SRAM output whose load is over 85% of its
+capacitance limit, each of the 640 output nets read on its own (in run
+r16 the report of violators listed none, and sign-off failed one at
+27.69 fF against 27.56 fF; the margin covers the round's later antenna
+diodes, about 1 fF each);
 hold repair at the 0.05 ns margin; a ``buf_2`` beside each SRAM input that
 fails the antenna check; then placement of the changed cells alone,
 routing of the changed nets and antenna repair until no net fails; the

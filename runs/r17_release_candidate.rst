@@ -176,3 +176,30 @@ figure beside release 1.0's.
 
 The final database of the base (``flow/picture.tcl`` on the run's final
 database, reduced to 24 colors).
+
+The B stepping: ECO round r17-e1
+--------------------------------
+
+``eco/eco.tcl`` on the base's final database at 12.121 ns, seven threads,
+reading ``signoff run signoff/ace.toml --only parasitics`` on the same
+database (``build/eco/logs/eco_1.log``)::
+
+  before setup slow: worst 0.307 ns, total 0.000 ns, 0 failing endpoints
+  before hold slow: worst 0.239 ns, total 0.000 ns, 0 failing endpoints
+  before hold fast: worst 0.048 ns, total 0.000 ns, 0 failing endpoints
+  slew repair: 0 drivers swapped, 0 buffers, 0 pins left over 0.712 ns
+  eco_1: 0 buffers at macro outputs over their capacitance limit
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0032] Inserted 2 hold buffers.
+  eco_1: 0 resized, 2 added, 0 removed, 0 moved of 158324 cells
+  eco_1: 4 nets to route
+  after setup slow: worst 0.585 ns, total 0.000 ns, 0 failing endpoints
+  after hold slow: worst 0.261 ns, total 0.000 ns, 0 failing endpoints
+  after hold fast: worst 0.005 ns, total 0.000 ns, 0 failing endpoints
+  after slew slow: 0 pins over 0.750 ns
+
+No path failed at 12.121 ns; the two hold buffers went to endpoints inside
+the round's 0.05 ns hold margin. Every SRAM output read under 85% of its
+limit on sign-off's extraction. The instance share
+(``scripts/eco_share.tcl``): 2 of 158,324 standard cells (0.001%), 2
+added; ECO share PASS.

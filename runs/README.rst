@@ -175,6 +175,15 @@ Runs
      - 0 (32.72% of the routing resources used)
      - 0 router violations; DRC and LVS clean; 0 antenna nets
      - 50.7% utilization
+   * - r17 (r16's build folder at 8c3af03, make -j2 signoff from the route repair on)
+     - 8c3af03
+     - whole sign-off of the base (SIGNOFF PASS ace, 28 passed); the base at 12.121 ns (+0.307); own checks (clock tree fails: 3.806 ns, skew 0.958 ns); ECO round (2 hold buffers, 0.001%); sign-off of the B stepping (SIGNOFF PASS ace-eco, 29 passed)
+     - +0.780 routed and extracted
+     - 0.00
+     - +0.048 routed and extracted, fast corner
+     - r16's global route
+     - 0 router violations; DRC and LVS clean; 0 antenna nets
+     - 50.7% utilization; two SRAM outputs buffered
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::

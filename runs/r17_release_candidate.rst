@@ -51,7 +51,7 @@ The base: sign-off
 ------------------
 
 ``signoff run signoff/ace.toml -j 8 --record`` from make, 10:14 to
-11:16::
+11:19::
 
   SIGNOFF PASS ace: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
@@ -203,3 +203,48 @@ the round's 0.05 ns hold margin. Every SRAM output read under 85% of its
 limit on sign-off's extraction. The instance share
 (``scripts/eco_share.tcl``): 2 of 158,324 standard cells (0.001%), 2
 added; ECO share PASS.
+
+The B stepping: sign-off and own checks
+---------------------------------------
+
+``signoff run signoff/ace_eco.toml -j 8 --record --out
+build/signoff/ace-eco`` from make, after the base's sign-off had released
+the turn-taking lock, 11:19 to 12:32::
+
+  SIGNOFF PASS ace-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B stepping, r17
+   * - setup slack at 12.121 ns, slow, typical and fast
+     - +0.307, +3.474, +4.435 ns
+   * - hold slack, fast, typical and slow
+     - +0.051, +0.088, +0.244 ns
+   * - pins over the slew, capacitance or fanout limits
+     - none; worst slew 0.640 ns at an SRAM address input, worst SRAM output 17.53 fF
+   * - frozen
+     - 9 of 9 items, 0 changes
+   * - lvs
+     - 11 of 11 (716,257 instances, 151,509 nets, 206 ports)
+   * - power at typical on the workload
+     - 162.6 mW (76.2 mW SRAMs, 25.5 mW clock)
+   * - static IR drop, VDD
+     - 0.577% (10.4 mV)
+
+make then ran the own checks on the ECO database: ``scripts/clock_tree.sh``
+at 12.121 ns fails with the base's figures (2.849 to 3.806 ns, skew
+0.958 ns; the tree is frozen), ``scripts/scan_shift.sh`` passed 10 of 10
+and ``scripts/xcheck.sh`` 34 of 34. The base's views (``make views`` with
+the sign-off SPEF) passed ``scripts/check_views.sh``, 42 of 42. The B
+stepping's views were still being built when this record was written, and
+are not recorded here.
+
+What r17 shows
+--------------
+
+With the SRAM outputs read net by net, both revisions have SIGNOFF PASS
+from make, on r16's stages up to the extraction. A release asks for the
+same from an empty build folder; that run of 8c3af03 or later has not been
+made.

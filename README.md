@@ -32,19 +32,34 @@ attempts. It stands in `signoff/pending` with its figure and cause. The
 against the mean) passes in both revisions. A fourth tree, with every level
 filled and sized by load, routed at 2.450 to 3.521 ns with 1.071 ns of
 skew in run r15 (commit f27d83f) and was not kept, since the third tree's
-skew is 0.24 ns tighter and it signs off. r15's base sign-off failed
-`electrical` on two slew pins and on three scan inputs without a buffer
-(`scan_in[2]`, `[5]` and `[7]`), which release 1.0's hold buffers had
-covered. The stitching stage now buffers every scan input (ded20a4), which
-no full run has yet been through. The plan (section Clock tree) reads both
-trees level by level.
+skew is 0.24 ns tighter and it signs off. The plan (section Clock tree)
+reads both trees level by level.
 
-Since release 1.0 the testbench has one more run, `back_to_back`: ten
-symbols offered without a gap, alternating the store halves, with every
-cell and every symbol's latency checked. The sign-off's coverage and mutant
-checks run it. The RTL is release 1.0's, and the flow differs from it only
-in those scan input buffers, so the figures below are release 1.0's, at
-350c12e.
+Release 1.1 is not made yet. Since release 1.0 the testbench has one more
+run, `back_to_back` (ten symbols offered without a gap, alternating the
+store halves, every cell and every symbol's latency checked), which the
+sign-off's coverage and mutant checks run; the stitching stage buffers
+every scan input (ded20a4), which release 1.0 had left to its hold
+buffers; and the route repair and the ECO round read each SRAM output's
+load net by net (8c3af03). The RTL is release 1.0's.
+
+- Run r16, `make -j2 signoff` from a clean checkout of 58a6ccf: the base's
+  sign-off failed `electrical` on one SRAM output (27.69 fF against
+  27.56 fF), which the route repair's report of violators had not listed
+  (`runs/r16_release_attempt.rst`).
+- Run r17, the same command in r16's build folder at 8c3af03, which redid
+  the route repair and everything after it: SIGNOFF PASS at `ace` (28
+  checks passed; setup +0.780 ns, hold +0.048 ns, +0.307 ns at 12.121 ns)
+  and at `ace-eco` (29 checks passed; setup +0.307 ns at 12.121 ns, hold
+  +0.051 ns, after an ECO round of two hold buffers, 0.001%)
+  (`runs/r17_release_candidate.rst`). Its stages up to the extraction come
+  from r16, so it is not a run from an empty build folder.
+- On the placement that the scan input buffers moved, the same third tree
+  routed at 2.849 to 3.806 ns (skew 0.958 ns), 0.13 ns worse than in
+  release 1.0, limited by the same tap of the dense engine columns.
+
+The figures below are release 1.0's, at 350c12e, unless a row names
+another run.
 
 In run r13 the B stepping's sign-off that `make -j2 signoff` started beside
 the base's was ended by the kernel's out-of-memory killer (the two whole
@@ -73,10 +88,10 @@ r13 at commit 350c12e unless the row names another run.
 | testbench | every run passes | 12 runs, 16 of 16 items; gate-level 24 of 24 on the synthesized and final netlists | r13, both sign-off runs |
 | coverage | 90% of lines and branches | 100% of lines (1,737), 100% of branches (993) | r13 |
 | mutants | 85% of 30, and 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic (95%) | r13 |
-| clock insertion delay | at most 3.3 ns, slow corner | core_clk 3.677 ns (earliest 2.849 ns), SRAM clock pins 2.93 to 3.35 ns; axil_clk 2.968 ns; missed on the third attempt and its revisions (r10: 4.610 ns) and on the fourth, not kept (r15: 3.521 ns) | `scripts/clock_tree.sh`, r13 base and B stepping |
-| clock skew | at most 0.7 ns over every sink | core_clk 0.829 ns; axil_clk 0.041 ns, its mean 0.32 ns before the core mean; missed (r10: 1.063 ns; fourth tree, not kept, r15: 1.071 ns) | `scripts/clock_tree.sh`, r13 base and B stepping |
+| clock insertion delay | at most 3.3 ns, slow corner | core_clk 3.677 ns (earliest 2.849 ns), SRAM clock pins 2.93 to 3.35 ns; axil_clk 2.968 ns; missed on the third attempt and its revisions (r10: 4.610 ns; r17, on the placement moved by the scan input buffers: 3.806 ns) and on the fourth, not kept (r15: 3.521 ns) | `scripts/clock_tree.sh`, r13 base and B stepping; r17 |
+| clock skew | at most 0.7 ns over every sink | core_clk 0.829 ns; axil_clk 0.041 ns, its mean 0.32 ns before the core mean; missed (r10: 1.063 ns; r17: 0.958 ns; fourth tree, not kept, r15: 1.071 ns) | `scripts/clock_tree.sh`, r13 base and B stepping; r17 |
 | clock slew and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | clocks check passes, 16 of 16 items (worst clock pin 145.6 ps); core_clk port registers at most 0.300 ns from the core mean at the slow corner | r13 sign-off runs |
-| electrical | slew 0.75 ns, Liberty capacitance and fanout | no pin over any limit in either revision; worst slew 0.610 ns (an SRAM address input), worst SRAM output load 19.94 fF of 27.56 fF | r13 sign-off runs (r12: 14 slew pins, worst 0.877 ns) |
+| electrical | slew 0.75 ns, Liberty capacitance and fanout | no pin over any limit in either revision; worst slew 0.610 ns (an SRAM address input), worst SRAM output load 19.94 fF of 27.56 fF | r13 sign-off runs (r12: 14 slew pins, worst 0.877 ns; r16: one SRAM output at 27.69 fF; r17 base: none, worst SRAM output 17.53 fF) |
 | scan chains | eight, seven on core_clk and one on axil_clk | eight chains, seven of 1,621 or 1,622 flops on clk and one of 135 on axil_clk; every chain shifts (10 of 10 items) | `scripts/scan_shift.sh`, r13 final netlist |
 | known outputs after reset | no control output unknown | all 16 outputs known after both reset lengths and a STATUS read completes, 34 of 34 items, on the synthesized and the final netlist | `scripts/xcheck.sh`, r13 |
 | global routing | no overflow | 0 overflow, 32.72% of resources | r13 |
@@ -124,8 +139,9 @@ tree, scan shift and four-state checks run on the B stepping's database
 too (in r13 by hand). Later commits add the `back_to_back` bench run and
 the tree reading scripts (`scripts/tree_levels.tcl` and
 `scripts/tree_levels.py`), tried and then withdrew the fourth clock tree
-(runs r14 and r15), and buffer the scan inputs in the stitching stage. The
-release figures are r13's at 350c12e.
+(runs r14 and r15), buffer the scan inputs in the stitching stage, and
+read each SRAM output's load net by net in the route repair and the ECO
+round (runs r16 and r17). The release figures are r13's at 350c12e.
 
 The design is one flat level, so there is no hierarchy to time flat.
 The block's supply pins are the ends of its met5 straps on the west and east

@@ -237,9 +237,10 @@ make then ran the own checks on the ECO database: ``scripts/clock_tree.sh``
 at 12.121 ns fails with the base's figures (2.849 to 3.806 ns, skew
 0.958 ns; the tree is frozen), ``scripts/scan_shift.sh`` passed 10 of 10
 and ``scripts/xcheck.sh`` 34 of 34. The base's views (``make views`` with
-the sign-off SPEF) passed ``scripts/check_views.sh``, 42 of 42. The B
-stepping's views were still being built when this record was written, and
-are not recorded here.
+the sign-off SPEF) passed ``scripts/check_views.sh``, 42 of 42, and so did
+the B stepping's, 42 of 42. make ended at 12:54 with ``failed: clock_tree
+clock_tree-b``, the clock tree check of each revision; every other step
+passed.
 
 What r17 shows
 --------------

@@ -184,6 +184,15 @@ Runs
      - r16's global route
      - 0 router violations; DRC and LVS clean; 0 antenna nets
      - 50.7% utilization; two SRAM outputs buffered
+   * - r18 (release 1.1: clean checkout, make -j2 signoff, both revisions)
+     - d7448bd
+     - GDS of both revisions; whole sign-off of the base (SIGNOFF PASS ace, 28 passed), of the base at 12.121 ns (+0.307) and of the B stepping (SIGNOFF PASS ace-eco, 29 passed); own checks and views of both revisions
+     - +0.780 routed and extracted; +0.60 after global-route repair
+     - 0.00
+     - +0.048 routed and extracted, fast corner
+     - 0 (32.72% of the routing resources used)
+     - 0 router violations; DRC and LVS clean; 0 antenna nets; no slew, capacitance or fanout pin over its limit
+     - 50.7% utilization; ECO added 2 hold buffers (0.001%); core_clk 2.849 to 3.806 ns, skew 0.958 ns
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::

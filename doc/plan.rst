@@ -1259,6 +1259,11 @@ figure below is ``core_clk`` at the slow corner with the 5% derate, from
      - 3.272
      - 3.677
      - 0.829
+   * - third, routed and extracted, the scan inputs buffered (r17, r18)
+     - 2.849
+     - 3.310
+     - 3.806
+     - 0.958
 
 The latest 1% of the fourth tree sit under two taps of column 2 in the
 dense engine columns. From the tree stage to the routed block they grew by
@@ -1272,9 +1277,18 @@ inverters and 0.28 pF of wire (0.485 pF in all). The latest taps were
 1.35 ns a picofarad against 0.82 ns for a ``clkinv_16``, so the sizing that
 balanced the tree stage amplified the routing growth where it was largest.
 
-The third tree therefore stays in the flow. It routes 0.24 ns tighter in
-skew, the target that both trees miss by more, and it signs off. The fourth
-tree's insertion delay was 0.16 ns lower, still over 3.3 ns. A further
+The stitching stage's scan input buffers (from commit ded20a4) moved the
+placement under the third tree; runs r17 and r18 read it 0.13 ns later at
+its latest sink and 0.13 ns wider than r13, with the latest 1% under the
+same tap, ``clk_tap_buffer_2_1_1``, which drives 373 fF of wire into
+sub-taps of ten leaves at 0.633 ns input slew (run r17, The clock tree).
+
+The third tree stays in the flow. Against r13 it routed 0.24 ns tighter in
+skew than the fourth tree, the target that both trees miss by more in
+proportion, and it signs off; the fourth tree's insertion delay was
+0.16 ns lower, still over 3.3 ns. On the moved placement (r18) the third
+tree is 0.11 ns tighter in skew and 0.29 ns later than r15's fourth tree,
+which was not routed on that placement. A further
 attempt would need balance that holds through routing, such as a trim of
 the sub-taps on global-route parasitics. A prototype of such a trim, three
 damped rounds of sub-tap sizes chosen by measured arrival on a copy of

@@ -9,118 +9,112 @@ in. It is one flat level, `ace`, in SystemVerilog, taken to GDS in sky130
 with the sky130_fd_sc_hd cells and ten of the kit's SRAM macros, at
 79.4 MHz in the base revision and 82.5 MHz in the B stepping.
 
-![Routed layout, run r13 (release 1.0): store, grid and accumulator macros in two rows, logic in the band](runs/r13_routed.png)
+![Routed layout, run r18 (release 1.1): store, grid and accumulator macros in two rows, logic in the band](runs/r18_routed.png)
 
-Release 1.0 is run r13 (`runs/r13_release.rst`): `make signoff` from a
-clean checkout of commit 350c12e with an empty build folder. Both
-revisions have SIGNOFF PASS from the project's sign-off command:
+Release 1.1 is run r18 (`runs/r18_release.rst`): `make -j2 signoff` from a
+clean checkout of commit d7448bd with an empty build folder, every verdict
+from that one make command. Both revisions have SIGNOFF PASS from the
+project's sign-off command:
 
 - the base revision at 79.4 MHz, `signoff run signoff/ace.toml`: SIGNOFF
-  PASS with 28 checks passed, setup +0.933 ns at the slow corner, hold
-  +0.054 ns at the fast corner, no pin over the slew, capacitance or fanout
+  PASS with 28 checks passed, setup +0.780 ns at the slow corner, hold
+  +0.048 ns at the fast corner, no pin over the slew, capacitance or fanout
   limits, DRC and LVS clean;
 - the B stepping at 82.5 MHz, `signoff run signoff/ace_eco.toml`
-  (`ace-eco`): SIGNOFF PASS with 29 checks passed, setup +0.460 ns at
-  12.121 ns, after one ECO round that resized one cell of 158,208 (0.001%).
+  (`ace-eco`): SIGNOFF PASS with 29 checks passed, setup +0.307 ns at
+  12.121 ns, hold +0.051 ns, after one ECO round that added two hold
+  buffers to 158,324 cells (0.001%).
 
 One target of the specification is still missed, so the block is not
 signed off in full: the clock tree's insertion delay and skew, which the
-project's own `scripts/clock_tree.sh` measures (3.677 ns against 3.3 ns and
-0.829 ns against 0.7 ns at the slow corner), after four different
-attempts. It stands in `signoff/pending` with its figure and cause. The
-`clocks` check of the sign-off (clock slew and the port registers' skew
-against the mean) passes in both revisions. A fourth tree, with every level
-filled and sized by load, routed at 2.450 to 3.521 ns with 1.071 ns of
-skew in run r15 (commit f27d83f) and was not kept, since the third tree's
-skew is 0.24 ns tighter and it signs off. The plan (section Clock tree)
-reads both trees level by level.
+project's own `scripts/clock_tree.sh` measures (3.806 ns against 3.3 ns and
+0.958 ns against 0.7 ns at the slow corner in release 1.1), after four
+different attempts. It stands in `signoff/pending` with its figure and
+cause. The `clocks` check of the sign-off (clock slew and the port
+registers' skew against the mean) passes in both revisions. The plan
+(section Clock tree) reads the third and fourth trees level by level.
 
-Release 1.1 is not made yet. Since release 1.0 the testbench has one more
-run, `back_to_back` (ten symbols offered without a gap, alternating the
-store halves, every cell and every symbol's latency checked), which the
-sign-off's coverage and mutant checks run; the stitching stage buffers
-every scan input (ded20a4), which release 1.0 had left to its hold
-buffers; and the route repair and the ECO round read each SRAM output's
-load net by net (8c3af03). The RTL is release 1.0's.
+Release 1.1 against release 1.0 (commit 350c12e, run r13):
 
-- Run r16, `make -j2 signoff` from a clean checkout of 58a6ccf: the base's
-  sign-off failed `electrical` on one SRAM output (27.69 fF against
-  27.56 fF), which the route repair's report of violators had not listed
-  (`runs/r16_release_attempt.rst`).
-- Run r17, the same command in r16's build folder at 8c3af03, which redid
-  the route repair and everything after it: SIGNOFF PASS at `ace` (28
-  checks passed; setup +0.780 ns, hold +0.048 ns, +0.307 ns at 12.121 ns)
-  and at `ace-eco` (29 checks passed; setup +0.307 ns at 12.121 ns, hold
-  +0.051 ns, after an ECO round of two hold buffers, 0.001%)
-  (`runs/r17_release_candidate.rst`). Its stages up to the extraction come
-  from r16, so it is not a run from an empty build folder.
-- On the placement that the scan input buffers moved, the same third tree
-  routed at 2.849 to 3.806 ns (skew 0.958 ns), 0.13 ns worse than in
-  release 1.0, limited by the same tap of the dense engine columns.
-
-The figures below are release 1.0's, at 350c12e, unless a row names
-another run.
-
-In run r13 the B stepping's sign-off that `make -j2 signoff` started beside
-the base's was ended by the kernel's out-of-memory killer (the two whole
-sign-off runs held about 45 GB of 47); the same command was run again by
-hand on the same database and gave the verdict above. The Makefile now
-runs the two whole sign-off runs in turn; `make signoff-b` at cf0874a
-then gave SIGNOFF PASS ace-eco again from make, its record check passing
-against the committed figures.
+- The RTL, macros, pins, outline, power grid and clock tree are release
+  1.0's.
+- The testbench has one more run, `back_to_back` (ten symbols offered
+  without a gap, alternating the store halves, every cell and every
+  symbol's latency checked), a bench of its own beside the twelve runs,
+  which the sign-off's coverage and mutant checks run.
+- The stitching stage buffers every scan input (ded20a4), which release 1.0
+  had left to its hold buffers.
+- The route repair and the ECO round read each SRAM output's load net by
+  net and buffer a pin from 85% of its capacitance limit (8c3af03). Run r16,
+  a clean checkout of 58a6ccf, failed `electrical` on one SRAM output
+  (27.69 fF against 27.56 fF) that the route repair's list of violators had
+  not named (`runs/r16_release_attempt.rst`); in release 1.1 the worst SRAM
+  output reads 17.53 fF.
+- The Makefile runs the two whole sign-off runs in turn (in r13 the kernel's
+  out-of-memory killer ended the B stepping's, which was run again by
+  hand), runs the clock tree, scan shift and four-state checks on the B
+  stepping's database too, and gives the B stepping's views its sign-off
+  SPEF.
+- The scan input buffers moved the placement, and on it the same third
+  tree reads 0.13 ns later at its latest sink and 0.13 ns wider than in
+  release 1.0 (3.677 ns, skew 0.829 ns), limited by the same tap of the
+  dense engine columns. Release 1.0's better clock tree figure came with a
+  design whose scan inputs relied on hold buffers; release 1.1 keeps the
+  buffered scan inputs. The fourth tree, with every level filled and sized
+  by load, routed at 2.450 to 3.521 ns with 1.071 ns of skew in run r15
+  (commit f27d83f) and was not kept, since the third tree's skew is tighter.
 
 ## Targets and results
 
 Targets are the specification's. Figures come from the commit and run named
 beside them; runs are recorded in `runs/`. Every figure below is from run
-r13 at commit 350c12e unless the row names another run.
+r18 (release 1.1) at commit d7448bd unless the row names another run.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | +0.933 ns routed and extracted, functional mode; +3.691 ns typical, +4.798 ns fast; slack 36 of 36 items in both modes | r13 base sign-off |
-| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | +0.460 ns at the slow corner, +3.431 ns typical, +4.538 ns fast; hold +0.054 ns at the fast corner; slack 36 of 36 | r13 `ace-eco` sign-off |
-| hold, every corner | not negative, 50 ps uncertainty | +0.054 ns at the fast corner, +0.099 ns typical, +0.234 ns slow, both modes, both revisions | r13 sign-off runs |
-| fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run | r13, both sign-off runs (bench) |
-| throughput | at most 46,820 cycles a symbol | 43,429 | r13, testbench workload |
-| cell count | about 36,000 (plan); 137,000 planned in the limits, the first synthesis at two lanes | 136,862 synthesized at two lanes (132,864 without buffers and ties); the size check passes; 158,208 placed standard cells | r13 |
+| core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | +0.780 ns routed and extracted, functional mode; +3.734 ns typical, +4.672 ns fast; slack 36 of 36 items in both modes | r18 base sign-off |
+| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | +0.307 ns at the slow corner, +3.474 ns typical, +4.435 ns fast; hold +0.051 ns at the fast corner; slack 36 of 36 | r18 `ace-eco` sign-off |
+| hold, every corner | not negative, 50 ps uncertainty | base +0.048 ns at the fast corner, +0.086 ns typical, +0.239 ns slow; B stepping +0.051 ns, +0.088 ns and +0.244 ns; both modes | r18 sign-off runs |
+| fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run, and on every symbol of `back_to_back` | r18, both sign-off runs (bench, coverage) |
+| throughput | at most 46,820 cycles a symbol | 43,429 | r18, testbench workload |
+| cell count | about 36,000 (plan); 137,000 planned in the limits, the first synthesis at two lanes | 136,862 synthesized at two lanes (132,864 without buffers and ties); the size check passes; 158,324 placed standard cells | r18 |
 | clipper lanes | 4 planned, 2 to 4 accepted | 2, the width nearest the cell estimate | r01 |
-| outline | 2:1 at 45% starting utilization; die area 7.36 to 7.44 mm2 | die 3,836.6 x 1,929.4 um (7.40 mm2), core 3,816.2 x 1,906.7 um, fixed in the flow settings; 45% at the floorplan, 50.7% routed | r13 |
-| testbench | every run passes | 12 runs, 16 of 16 items; gate-level 24 of 24 on the synthesized and final netlists | r13, both sign-off runs |
-| coverage | 90% of lines and branches | 100% of lines (1,737), 100% of branches (993) | r13 |
-| mutants | 85% of 30, and 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic (95%) | r13 |
-| clock insertion delay | at most 3.3 ns, slow corner | core_clk 3.677 ns (earliest 2.849 ns), SRAM clock pins 2.93 to 3.35 ns; axil_clk 2.968 ns; missed on the third attempt and its revisions (r10: 4.610 ns; r17, on the placement moved by the scan input buffers: 3.806 ns) and on the fourth, not kept (r15: 3.521 ns) | `scripts/clock_tree.sh`, r13 base and B stepping; r17 |
-| clock skew | at most 0.7 ns over every sink | core_clk 0.829 ns; axil_clk 0.041 ns, its mean 0.32 ns before the core mean; missed (r10: 1.063 ns; r17: 0.958 ns; fourth tree, not kept, r15: 1.071 ns) | `scripts/clock_tree.sh`, r13 base and B stepping; r17 |
-| clock slew and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | clocks check passes, 16 of 16 items (worst clock pin 145.6 ps); core_clk port registers at most 0.300 ns from the core mean at the slow corner | r13 sign-off runs |
-| electrical | slew 0.75 ns, Liberty capacitance and fanout | no pin over any limit in either revision; worst slew 0.610 ns (an SRAM address input), worst SRAM output load 19.94 fF of 27.56 fF | r13 sign-off runs (r12: 14 slew pins, worst 0.877 ns; r16: one SRAM output at 27.69 fF; r17 base: none, worst SRAM output 17.53 fF) |
-| scan chains | eight, seven on core_clk and one on axil_clk | eight chains, seven of 1,621 or 1,622 flops on clk and one of 135 on axil_clk; every chain shifts (10 of 10 items) | `scripts/scan_shift.sh`, r13 final netlist |
-| known outputs after reset | no control output unknown | all 16 outputs known after both reset lengths and a STATUS read completes, 34 of 34 items, on the synthesized and the final netlist | `scripts/xcheck.sh`, r13 |
-| global routing | no overflow | 0 overflow, 32.72% of resources | r13 |
-| detailed routing | no violation | 0 router violations; antenna check passes (no net over the ratio) | r13, both revisions |
-| DRC and LVS | clean | DRC 0 violations (236 KLayout rules); LVS 716,039 instances (B stepping 716,038), 151,449 nets, 206 ports compared, 0 faults | r13 sign-off runs |
-| static IR drop | at most 3% per rail | base VDD 0.558% (10.0 mV), VSS 0.555%; B stepping VDD 0.577% (10.4 mV), VSS 0.574%; typical corner, fed at the 280 met5 supply pin shapes on the west and east edges | r13 sign-off runs |
-| power | reported | base 157.8 mW on the workload at typical (74.7 mW in the SRAMs, 24.6 mW in the clock); B stepping 162.6 mW | r13 sign-off runs |
-| instance share of the ECO | at most 3% | 1 of 158,208 standard cells (0.001%): 1 resized | `scripts/eco_share.tcl`, r13 ECO |
-| sign-off | SIGNOFF PASS in both modes | base: SIGNOFF PASS, 28 checks passed. B stepping: SIGNOFF PASS, 29 checks passed (run again by hand after the kernel ended the first run) | r13, from a clean checkout of 350c12e |
+| outline | 2:1 at 45% starting utilization; die area 7.36 to 7.44 mm2 | die 3,836.6 x 1,929.4 um (7.40 mm2), core 3,816.2 x 1,906.7 um, fixed in the flow settings; 45% at the floorplan, 50.7% routed | r18 |
+| testbench | every run passes | 12 runs, 16 of 16 items, and the `back_to_back` bench; gate-level 24 of 24 on the synthesized and final netlists | r18, both sign-off runs |
+| coverage | 90% of lines and branches | 100% of lines (1,737), 100% of branches (993) | r18 |
+| mutants | 85% of 30, and 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic (95%) | r18 |
+| clock insertion delay | at most 3.3 ns, slow corner | core_clk 3.806 ns (earliest 2.849 ns), SRAM clock pins 2.903 to 3.408 ns; axil_clk 2.979 ns; missed on the third attempt and its revisions (r10: 4.610 ns; r13, release 1.0, before the scan input buffers moved the placement: 3.677 ns) and on the fourth, not kept (r15: 3.521 ns) | `scripts/clock_tree.sh`, r18 base and B stepping; r13 |
+| clock skew | at most 0.7 ns over every sink | core_clk 0.958 ns; axil_clk 0.038 ns, its mean 0.35 ns before the core mean; missed (r10: 1.063 ns; r13: 0.829 ns; fourth tree, not kept, r15: 1.071 ns) | `scripts/clock_tree.sh`, r18 base and B stepping; r13 |
+| clock slew and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | clocks check passes, 16 of 16 items (worst clock pin 145.9 ps); core_clk port registers at most 0.261 ns from the core mean at the slow corner in functional mode (0.439 ns in shift mode, limit 1.5 ns) | r18 sign-off runs |
+| electrical | slew 0.75 ns, Liberty capacitance and fanout | no pin over any limit in either revision; worst slew 0.640 ns (an SRAM address input), worst SRAM output load 17.53 fF of 27.56 fF | r18 sign-off runs (r12: 14 slew pins, worst 0.877 ns; r16: one SRAM output at 27.69 fF) |
+| scan chains | eight, seven on core_clk and one on axil_clk | eight chains, seven of 1,621 or 1,622 flops on clk and one of 135 on axil_clk; every chain shifts (10 of 10 items) in both revisions | `scripts/scan_shift.sh`, r18 final and ECO netlists |
+| known outputs after reset | no control output unknown | all 16 outputs known after both reset lengths and a STATUS read completes, 34 of 34 items, on the synthesized, the final and the ECO netlist | `scripts/xcheck.sh`, r18 |
+| global routing | no overflow | 0 overflow, 32.72% of resources | r18 |
+| detailed routing | no violation | 0 router violations; antenna check passes (no net over the ratio) | r18, both revisions |
+| DRC and LVS | clean | DRC 0 violations (236 KLayout rules); LVS 716,257 instances in both revisions, 151,507 nets (B stepping 151,509), 206 ports compared, 0 faults | r18 sign-off runs |
+| static IR drop | at most 3% per rail | base VDD 0.558% (10.0 mV), VSS 0.555%; B stepping VDD 0.577% (10.4 mV), VSS 0.574%; typical corner, fed at the 280 met5 supply pin shapes on the west and east edges | r18 sign-off runs |
+| power | reported | base 157.9 mW on the workload at typical (74.7 mW in the SRAMs, 24.6 mW in the clock); B stepping 162.6 mW (76.2 mW in the SRAMs, 25.5 mW in the clock) | r18 sign-off runs |
+| instance share of the ECO | at most 3% | 2 of 158,324 standard cells (0.001%): 2 hold buffers added | `scripts/eco_share.tcl`, r18 ECO |
+| sign-off | SIGNOFF PASS in both modes | base: SIGNOFF PASS, 28 checks passed. B stepping: SIGNOFF PASS, 29 checks passed | r18, from a clean checkout of d7448bd, every verdict from make |
 
 Both whole sign-off runs covered both modes and every corner. In each,
 design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
 crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs,
 corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions and goals passed, and frozen passed in the B stepping's (10 of
-10 items: the ECO changed no logic, clock tree, pin, outline or grid). The
-runs wrote their figures to `runs/signoff.csv` (`SIGNOFF_RECORD=--record`),
+exceptions and goals passed, and frozen passed in the B stepping's (9 of 9 items: the ECO changed no logic, placement outside its list, clock tree, port, pin, pin order, outline, met5 or via4).
+The runs wrote their figures to `runs/signoff.csv` (`SIGNOFF_RECORD=--record`),
 so their record check was not applicable; lock is not applicable in a
-clone without the locked limits beside it. The own checks on r13's
-final database: the clock tree check fails (above); the scan shift (10 of
-10), the four-state check (34 of 34, synthesized and final netlists), the
-floorplan check (82 of 82) and the view check (42 of 42) pass.
+clone without the locked limits beside it. The own checks on r18's
+final databases: the clock tree check fails (above); the scan shift (10 of
+10), the four-state check (34 of 34), the floorplan check (82 of 82) and
+the view check (42 of 42) pass on both revisions.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 350c12e, whose `make -j2 signoff NUM_CORES=8
+Release 1.1 is commit d7448bd, whose `make -j2 signoff NUM_CORES=8
 ROUTE_CORES=14 ECO_CORES=7 SIGNOFF_RECORD=--record` from a clean checkout
-gave the figures above (run r13, 2 h 0 min to the base's GDS, 3 h 45 min
-to the end of make). It consists of:
+with an empty build folder gave the figures above (run r18, 2 h 10 min to
+the base's GDS, 4 h 30 min to the end of make). It consists of:
 
 | item | where `make signoff` writes it |
 | --- | --- |
@@ -132,16 +126,9 @@ to the end of make). It consists of:
 None of these is committed; `make signoff` rebuilds all of them from the
 committed files, and the runs repeat only at the same thread counts. The
 views and their use are described in `doc/integration.rst`. Commits after
-350c12e change the records and documents, and the Makefile's sign-off
-target: the two whole sign-off runs take turns, the B stepping's views copy
-its sign-off SPEF (in r13 they were rebuilt so by hand), and the clock
-tree, scan shift and four-state checks run on the B stepping's database
-too (in r13 by hand). Later commits add the `back_to_back` bench run and
-the tree reading scripts (`scripts/tree_levels.tcl` and
-`scripts/tree_levels.py`), tried and then withdrew the fourth clock tree
-(runs r14 and r15), buffer the scan inputs in the stitching stage, and
-read each SRAM output's load net by net in the route repair and the ECO
-round (runs r16 and r17). The release figures are r13's at 350c12e.
+d7448bd change the run records, documents, `runs/signoff.csv` and
+`signoff/pending`, and no file that `make signoff` reads to build. Release
+1.0, commit 350c12e, is recorded in `runs/r13_release.rst`.
 
 The design is one flat level, so there is no hierarchy to time flat.
 The block's supply pins are the ends of its met5 straps on the west and east

@@ -259,3 +259,10 @@ design, bench (16 of 16), coverage and mutants with the ``back_to_back``
 run, the flow through detailed placement (on ded20a4 with the eight scan
 input buffers), the early sign-off and the floorplan check (82 passed, 0
 failed).
+
+A rehearsal of ``.ci/run`` on a clean clone of commit 9080b37 (release
+1.1's records) with an empty HOME passed in 948 s on an idle machine:
+design, bench (16 of 16), coverage and mutants with the ``back_to_back``
+bench, the flow through detailed placement, the early sign-off and the
+floorplan check (82 passed, 0 failed); lock is not applicable in that
+clone.

@@ -323,7 +323,7 @@ corners copied:
      - 34 passed, 0 failed
    * - ``scripts/check_views.sh``
      - pass
-     - 42 passed, 0 failed
+     - 42 passed, 0 failed; the LEF is byte for byte the base's (``cmp``)
 
 make's own verdict
 ------------------

@@ -36,7 +36,7 @@ $(ECO)/eco_$(1).odb: $(ECO)/stamps/eco_$(1).sha
 endef
 
 $(eval $(call eco_round,1,$(FINAL)/ace.odb,$(FINAL)/ace.gds $(ECO_PARASITICS)/report.json,$(ECO_PARASITICS)/parasitics/ss_100C_1v60.spef,$(ECO_PARASITICS)/parasitics/ff_n40C_1v95.spef,$(ECO_PARASITICS)/report.json))
-$(foreach round,$(shell seq 2 $(ECO_ROUNDS)),$(eval $(call eco_round,$(round),$(ECO)/eco_$(shell expr $(round) - 1).odb,$(ECO)/eco_$(shell expr $(round) - 1).odb,$(ECO)/eco_$(shell expr $(round) - 1).spef,$(ECO)/eco_$(shell expr $(round) - 1).spef)))
+$(foreach round,$(shell seq 2 $(ECO_ROUNDS)),$(eval $(call eco_round,$(round),$(ECO)/eco_$(shell expr $(round) - 1).odb,$(ECO)/eco_$(shell expr $(round) - 1).odb,$(ECO)/eco_$(shell expr $(round) - 1)_slow.spef,$(ECO)/eco_$(shell expr $(round) - 1)_fast.spef)))
 
 # final database, DEF, netlist and GDS of the last round, by the flow's own final stage
 $(ECO)/stamps/final.sha: $(ECO_LAST) FORCE

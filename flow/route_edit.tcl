@@ -5,8 +5,6 @@
 #     repair_design aims at (0 unless set);
 #   repair_macro_cap_margin: percent below its capacitance limit over which
 #     a macro output gets a buffer beside its pin (0 unless set);
-#   repair_rcx_rules: the OpenRCX rules of the closing extraction (the
-#     platform's unless set);
 #   repair_all_antennas: 1 to repair until no net fails the antenna check,
 #     0 (the default) to stop at the input's count less the buffered pins;
 #   repair_design_first: 0 to leave out repair_design, whose new buffers
@@ -22,9 +20,6 @@ if {![info exists repair_cap_margin]} {
 }
 if {![info exists repair_macro_cap_margin]} {
   set repair_macro_cap_margin 0
-}
-if {![info exists repair_rcx_rules]} {
-  set repair_rcx_rules $platform_dir/rcx_patterns.rules
 }
 if {![info exists repair_all_antennas]} {
   set repair_all_antennas 0
@@ -64,17 +59,24 @@ proc report_round_timing {label} {
   }
 }
 
-# Extraction with the platform's OpenRCX rules, one model for both corners
-proc extract_corners {spef} {
-  global repair_rcx_rules
+# Each corner on the kit's OpenRCX rules for it, as in the extraction stage,
+# written to PREFIX_slow.spef and PREFIX_fast.spef. A second extraction in
+# the session replaces the first's parasitics: on the final database of run
+# r18 the fast SPEF matched a separate session's in every line but the date.
+set rcx_rules [dict create \
+  slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+proc extract_corners {prefix} {
+  global rcx_rules
   if {![info exists ::rcx_corner]} {
     define_process_corner -ext_model_index 0 X
     set ::rcx_corner 1
   }
-  extract_parasitics -ext_model_file $repair_rcx_rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  dict for {corner rules} $rcx_rules {
+    extract_parasitics -ext_model_file $rules
+    write_spef ${prefix}_$corner.spef
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
 }
 
 # Master, place and orientation of every standard cell, fill and taps left out
@@ -189,7 +191,7 @@ if {[info exists ::env(SPEF_SLOW)] && $::env(SPEF_SLOW) ne ""} {
   read_spef -corner slow $::env(SPEF_SLOW)
   read_spef -corner fast $::env(SPEF_FAST)
 } else {
-  extract_corners $::env(BUILD)/${round}_start.spef
+  extract_corners $::env(BUILD)/${round}_start
 }
 step_time parasitics $start
 
@@ -332,7 +334,7 @@ step_time write $start
 
 # Timing of the routed round on its own extraction, which the next round reads
 set start [clock seconds]
-extract_corners $::env(BUILD)/${round}.spef
+extract_corners $::env(BUILD)/${round}
 report_round_timing after
 # Slew on the round's own extraction, against the SDC's 0.75 ns: the round's
 # new buffers were sized before their nets had wires.

@@ -14,7 +14,6 @@ set repair_cap_margin 10
 # round's antenna diodes come after the check, about 1 fF each (three
 # joined one read data net in run r16, 11% of its 27.56 fF limit).
 set repair_macro_cap_margin 15
-set repair_rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set repair_all_antennas 1
 # In run r11, two buffers that repair_design inserted here, sized on
 # wire-load estimates, read 0.84 and 1.05 ns once routed, so the stage sizes

@@ -4,20 +4,23 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage
 set_dont_use $dont_use
 # tree settings
-# core_clk: an inverter H-tree from the clk pin to sixteen tap places in the
-# band, two tap inverters a place, twelve sub-taps a place, and leaves of at most 12 registers in 50 um bins, a
-# clock gate standing in for a leaf buffer (derived in the plan, section
-# Clock tree). Leaves of 20 registers in 80 um bins left 7,546 register clock
-# pins over 150 ps at the typical corner on run r09's placement.
+# core_clk: an inverter tree from the clk pin through the band centre to
+# column places, with as many cells at each level as the load below needs,
+# so that every cell of a level drives about the same load (derived in the
+# plan, section Clock tree).
 set tree_columns 8
-set tap_fanout 12
-set taps_per_place 2
-set leaf_bin 50.0
-set leaf_size 12
-set root_cell sky130_fd_sc_hd__clkinv_16
+set leaf_bin 100.0
+set free_leaf_size 12
+set gate_leaf_size 8
+set leaf_load 0.035
+set sub_fanout 6
+set sub_load 0.15
+set tap_fanout 4
+set tap_load 0.25
+set second_fanout 4
+set first_fanout 4
 set tree_cell sky130_fd_sc_hd__clkinv_16
-set sub_cell sky130_fd_sc_hd__clkinv_16
-set leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set leaf_buffer sky130_fd_sc_hd__clkbuf_4
 set leaf_gate sky130_fd_sc_hd__sdlclkp_4
 set sram_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 
@@ -94,36 +97,113 @@ foreach sink $sinks {
 }
 puts "core_clk sinks: [llength $sinks], behind [llength $gates] clock gates"
 
+# Splits items {kind x y ...} into the given number of groups of nearly
+# equal size, each cut across the longer extent of the items.
+proc split_groups {items groups} {
+  if {$groups <= 1 || [llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  set ys [lsort -real [lmap item $items {lindex $item 2}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set items [lsort -real -index $index $items]
+  set first_groups [expr {$groups / 2}]
+  set cut [expr {max(1, round([llength $items] * double($first_groups) / $groups))}]
+  return [concat [split_groups [lrange $items 0 [expr {$cut - 1}]] $first_groups] \
+                 [split_groups [lrange $items $cut end] [expr {$groups - $first_groups}]]]
+}
+
+# Groups items into as few groups of at most size items as the count needs.
+proc cluster {items size} {
+  return [split_groups $items [expr {int(ceil([llength $items] / double($size)))}]]
+}
+
+proc centre {items} {
+  set count [llength $items]
+  return [list [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}] \
+               [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / $count}]]
+}
+
+proc spanning_length {points} {
+  set inside [list [lindex $points 0]]
+  set outside [lrange $points 1 end]
+  set total 0.0
+  while {[llength $outside]} {
+    set best_index 0
+    set best 1e30
+    set index 0
+    foreach point $outside {
+      foreach other $inside {
+        set distance [expr {abs([lindex $point 0] - [lindex $other 0]) + abs([lindex $point 1] - [lindex $other 1])}]
+        if {$distance < $best} {
+          set best $distance
+          set best_index $index
+        }
+      }
+      incr index
+    }
+    set total [expr {$total + $best}]
+    lappend inside [lindex $outside $best_index]
+    set outside [lreplace $outside $best_index $best_index]
+  }
+  return $total
+}
+
 # leaves
-# Sinks of one kind (free, one gate's, an SRAM pin) in one bin share a leaf,
-# split along x into groups of at most leaf_size.
-set bins [dict create]
+# The sinks of one kind (free registers, one gate's registers) in one bin
+# are split by bisection into near-equal groups of at most the leaf size, so
+# that leaf loads in a bin differ by about one register. Free leaves are
+# clkbuf_4, whose delay follows the clock gate's within about 0.05 ns at
+# these loads, where a clkbuf_8 ran 0.1 ns early. Each SRAM pin has a leaf
+# of its own.
+proc part_of {y} {
+  if {$y < $::band_y0 - $::row_height} {
+    return below
+  }
+  if {$y > $::band_y1 + $::row_height} {
+    return above
+  }
+  return band
+}
+
+# Groups of at most size items, split further while a group's estimate
+# (item_cap for each item and 0.2 fF a micron of spanning length from the
+# centre) is over limit. For the leaves, release 1.0's gate leaves of up to
+# 0.047 pF read 145.6 ps of clock slew at typical against the limit of
+# 150 ps.
+proc load_groups {members size item_cap limit} {
+  set groups {}
+  foreach group [cluster $members $size] {
+    set points [concat [list [centre $group]] [lmap member $group {lrange $member 1 2}]]
+    set load [expr {$item_cap * [llength $group] + 0.0002 * [spanning_length $points]}]
+    if {$load > $limit && [llength $group] > 1} {
+      foreach half [split_groups $group 2] {
+        lappend groups {*}[load_groups $half $size $item_cap $limit]
+      }
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
+set pools [dict create]
 foreach sink $sinks {
   lassign $sink iterm kind x y
   if {$kind eq "sram"} {
-    dict lappend bins "sram,[llength [dict keys $bins]]" $sink
+    dict lappend pools "sram,[dict size $pools]" [list $iterm $x $y]
     continue
   }
   set bin_x [expr {int(($x - $core_x0) / $leaf_bin)}]
   set bin_y [expr {int(($y - $core_y0) / $leaf_bin)}]
-  dict lappend bins "$kind,$bin_x,$bin_y" $sink
+  dict lappend pools "$kind,[part_of $y],$bin_x,$bin_y" [list $iterm $x $y]
 }
 set leaves {}
-dict for {key members} $bins {
+dict for {key members} $pools {
   set kind [lindex [split $key ,] 0]
-  set groups [expr {int(ceil([llength $members] / double($leaf_size)))}]
-  set per_group [expr {int(ceil([llength $members] / double($groups)))}]
-  set members [lsort -real -index 2 $members]
-  for {set first 0} {$first < [llength $members]} {incr first $per_group} {
-    set group [lrange $members $first [expr {$first + $per_group - 1}]]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach sink $group {
-      set sum_x [expr {$sum_x + [lindex $sink 2]}]
-      set sum_y [expr {$sum_y + [lindex $sink 3]}]
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
+  set size [expr {$kind eq "free" ? $free_leaf_size : $gate_leaf_size}]
+  foreach group [load_groups $members $size 0.002 $leaf_load] {
+    lassign [centre $group] x y
     # An SRAM pin's leaf stands just outside the halo, opposite the pin.
     if {$kind eq "sram"} {
       set macro_box [[[lindex $group 0 0] getInst] getBBox]
@@ -142,33 +222,6 @@ dict for {key members} $bins {
   }
 }
 puts "leaves: [llength $leaves]"
-
-# taps
-# Sixteen taps, one in each half of each column of the band. A leaf takes
-# the tap of its column and of the nearer half.
-set taps [dict create]
-foreach leaf $leaves {
-  lassign $leaf kind x y
-  set column [expr {min($tree_columns - 1, max(0, int(($x - $core_x0) / $column_width)))}]
-  set half [expr {$y < $band_mid ? 0 : 1}]
-  dict lappend taps "$column,$half" $leaf
-}
-
-# Splits items {kind x y ...} into the given number of groups of nearly
-# equal size, each cut across the longer extent of the items.
-proc split_groups {items groups} {
-  if {$groups <= 1 || [llength $items] <= 1} {
-    return [list $items]
-  }
-  set xs [lsort -real [lmap item $items {lindex $item 1}]]
-  set ys [lsort -real [lmap item $items {lindex $item 2}]]
-  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  set items [lsort -real -index $index $items]
-  set first_groups [expr {$groups / 2}]
-  set cut [expr {max(1, round([llength $items] * double($first_groups) / $groups))}]
-  return [concat [split_groups [lrange $items 0 [expr {$cut - 1}]] $first_groups] \
-                 [split_groups [lrange $items $cut end] [expr {$groups - $first_groups}]]]
-}
 
 # cells and nets
 proc clock_net {name} {
@@ -196,129 +249,251 @@ proc output_pin {master} {
   }
 }
 
-# root and trunk
-# The root buffer stands at the clk pin on the south edge and drives the
-# trunk to the centre of the band.
-lassign [box_centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] pin_x pin_y
-set root_net [clock_net clk_root]
-clock_cell clk_root_buffer $root_cell $pin_x [expr {$core_y0 + $row_height}] [list A $clock_net [output_pin $root_cell] $root_net]
-# Two trunk inverters at the band centre, one for each half of the core: a
-# single one drove both first-level cells over 1,908 um of met3, and the far
-# input read 0.76 ns of slew at the slow corner in run r10.
-set trunk_nets {}
-for {set half 0} {$half < 2} {incr half} {
-  set trunk_net [clock_net clk_trunk_$half]
-  clock_cell clk_trunk_buffer_$half $tree_cell [expr {$core_x0 + 4 * $column_width}] $band_mid \
-    [list A $root_net [output_pin $tree_cell] $trunk_net]
-  lappend trunk_nets $trunk_net
+# regions
+# The band part of each column is a region, and so are the sinks beyond the
+# macro row at either end of it, so that no sub-tap or tap sits across a
+# macro from half of its loads.
+set regions [dict create]
+set column_sinks [dict create]
+foreach leaf $leaves {
+  lassign $leaf kind x y members
+  set column [expr {min($tree_columns - 1, max(0, int(($x - $core_x0) / $column_width)))}]
+  dict lappend regions "$column,[part_of $y]" $leaf
+  dict incr column_sinks $column [llength $members]
 }
 
-# H-tree
-# The trunk drives two first-level inverters at a quarter of the width, each
-# two places between column pairs with two second-level inverters a place,
-# and each of those the tap inverters of its column.
-set gate_clones 0
-set leaf_count 0
+# dense columns
+# Routing grew the tree most where the engine packs its registers, so the
+# cells above the leaves of a column with more sinks than the mean keep the
+# largest inverter and are never sized down.
+set dense_columns {}
+set mean_sinks [expr {[llength $sinks] / double($tree_columns)}]
+for {set column 0} {$column < $tree_columns} {incr column} {
+  set count [expr {[dict exists $column_sinks $column] ? [dict get $column_sinks $column] : 0}]
+  if {$count > $mean_sinks} {
+    lappend dense_columns $column
+  }
+  puts [format "column %d: %d sinks%s" $column $count [expr {$count > $mean_sinks ? ", dense" : ""}]]
+}
+set cell_column [dict create]
+
+# sub-taps and taps
+# Sub-taps take up to sub_fanout leaves and taps up to tap_fanout sub-taps,
+# as many as each region needs, and fewer where the estimated load would
+# pass sub_load or tap_load. A tap for the sinks beyond the macros stands
+# at the band edge facing them, so that its run through the macro row loads
+# no tap of the band.
+set column_taps [dict create]
 set sub_count 0
 set tap_count 0
-set band_height [expr {$band_y1 - $band_y0}]
-for {set first 0} {$first < 2} {incr first} {
-  set first_net [clock_net clk_h1_$first]
-  clock_cell clk_h1_buffer_$first $tree_cell [expr {$core_x0 + (4 * $first + 2) * $column_width}] $band_mid \
-    [list A [lindex $trunk_nets $first] [output_pin $tree_cell] $first_net]
-  for {set second [expr {2 * $first}]} {$second < 2 * $first + 2} {incr second} {
-    # Two second-level inverters at each place between a column pair, one
-    # for the four tap inverters of each column: one for all eight read
-    # 0.76 ns of slew at the tap inputs on placement estimates.
-    foreach column [list [expr {2 * $second}] [expr {2 * $second + 1}]] {
-      set second_net [clock_net clk_h2_${second}_[expr {$column % 2}]]
-      clock_cell clk_h2_buffer_${second}_[expr {$column % 2}] $tree_cell \
-        [expr {$core_x0 + (2 * $second + 1) * $column_width}] $band_mid \
-        [list A $first_net [output_pin $tree_cell] $second_net]
-      foreach half {0 1} {
-        if {![dict exists $taps $column,$half]} {
-          continue
+set leaf_count 0
+set gate_clones 0
+dict for {key members} $regions {
+  lassign [split $key ,] column part_name
+  set subs {}
+  foreach group [load_groups $members $sub_fanout 0.004 $sub_load] {
+    lappend subs [list sub {*}[centre $group] $group]
+  }
+  set part 0
+  foreach tap_group [load_groups $subs $tap_fanout 0.0383 $tap_load] {
+    lassign [centre $tap_group] x y
+    set y [expr {min($band_y1 - $row_height, max($band_y0 + $row_height, $y))}]
+    set tap_net [clock_net clk_tap_${column}_${part_name}_$part]
+    set tap [clock_cell clk_tap_buffer_${column}_${part_name}_$part $tree_cell $x $y [list [output_pin $tree_cell] $tap_net]]
+    dict set cell_column [$tap getName] $column
+    dict lappend column_taps $column [list tap $x $y $tap]
+    incr part
+    incr tap_count
+    foreach sub $tap_group {
+      lassign $sub - sub_x sub_y group
+      set sub_net [clock_net clk_sub_$sub_count]
+      clock_cell clk_sub_buffer_$sub_count $tree_cell $sub_x $sub_y [list A $tap_net [output_pin $tree_cell] $sub_net]
+      dict set cell_column clk_sub_buffer_$sub_count $column
+      incr sub_count
+      foreach leaf $group {
+        lassign $leaf kind x y members
+        set leaf_net [clock_net clk_leaf_$leaf_count]
+        if {$kind eq "sram"} {
+          clock_cell clk_leaf_buffer_$leaf_count $sram_leaf_buffer $x $y [list A $sub_net X $leaf_net]
+        } elseif {$kind eq "free"} {
+          clock_cell clk_leaf_buffer_$leaf_count $leaf_buffer $x $y [list A $sub_net X $leaf_net]
+        } else {
+          set gate [lindex $gates [string range $kind 5 end]]
+          clock_cell [$gate getName]_leaf_$gate_clones $leaf_gate $x $y [list CLK $sub_net \
+            GATE [[$gate findITerm GATE] getNet] SCE [[$gate findITerm SCE] getNet] GCLK $leaf_net]
+          incr gate_clones
         }
-        set tap_x [expr {$core_x0 + ($column + 0.5) * $column_width}]
-        set tap_y [expr {$band_y0 + (2 * $half + 1) * $band_height / 4}]
-
-        # Leaves in the band and leaves beyond the macros take separate
-        # sub-taps, so that no sub-tap sits between them across a macro.
-        set inside {}
-        set outside {}
-        foreach leaf [dict get $taps $column,$half] {
-          if {[lindex $leaf 2] >= $band_y0 - $row_height && [lindex $leaf 2] <= $band_y1 + $row_height} {
-            lappend inside $leaf
-          } else {
-            lappend outside $leaf
-          }
+        foreach sink $members {
+          [lindex $sink 0] connect $leaf_net
         }
-        # Every tap drives the same number of sub-taps, shared between the
-        # band and beyond the macros by their leaves, so that the taps see
-        # like loads whatever the register density of their part.
-        set outside_groups 0
-        if {[llength $outside]} {
-          set outside_groups [expr {max(1, round($tap_fanout * double([llength $outside]) / ([llength $inside] + [llength $outside])))}]
-        }
-        set groups {}
-        if {[llength $inside]} {
-          set groups [split_groups $inside [expr {min([llength $inside], $tap_fanout - $outside_groups)}]]
-        }
-        if {[llength $outside]} {
-          set groups [concat $groups [split_groups $outside [expr {min([llength $outside], $outside_groups)}]]]
-        }
-        # Each place holds two tap inverters, each driving the sub-taps of
-        # one half of the tap's region and standing between them and the
-        # place. One inverter for all twelve left 181 sub-tap inputs over
-        # the 0.75 ns slew limit at the slow corner, routed, in run r10.
-        set subs {}
-        foreach group $groups {
-          set sub_x [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 1}]] / [llength $group]}]
-          set sub_y [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 2}]] / [llength $group]}]
-          lappend subs [list sub $sub_x $sub_y $group]
-        }
-        set tap_parts [split_groups $subs [expr {min([llength $subs], $taps_per_place)}]]
-        set part 0
-        foreach tap_part $tap_parts {
-          set part_x [expr {[tcl::mathop::+ {*}[lmap sub $tap_part {lindex $sub 1}]] / [llength $tap_part]}]
-          set part_y [expr {[tcl::mathop::+ {*}[lmap sub $tap_part {lindex $sub 2}]] / [llength $tap_part]}]
-          set x [expr {($tap_x + $part_x) / 2}]
-          set y [expr {min($band_y1 - $row_height, max($band_y0 + $row_height, ($tap_y + $part_y) / 2))}]
-          set tap_net [clock_net clk_tap_${column}_${half}_$part]
-          clock_cell clk_tap_buffer_${column}_${half}_$part $tree_cell $x $y [list A $second_net [output_pin $tree_cell] $tap_net]
-          incr part
-          incr tap_count
-          foreach sub $tap_part {
-            lassign $sub - sub_x sub_y group
-            set sub_net [clock_net clk_sub_$sub_count]
-            clock_cell clk_sub_buffer_$sub_count $sub_cell $sub_x $sub_y [list A $tap_net [output_pin $sub_cell] $sub_net]
-            incr sub_count
-            foreach leaf $group {
-              lassign $leaf kind x y members
-              set leaf_net [clock_net clk_leaf_$leaf_count]
-              if {$kind eq "sram"} {
-                clock_cell clk_leaf_buffer_$leaf_count $sram_leaf_buffer $x $y [list A $sub_net X $leaf_net]
-              } elseif {$kind eq "free"} {
-                clock_cell clk_leaf_buffer_$leaf_count $leaf_buffer $x $y [list A $sub_net X $leaf_net]
-              } else {
-                set gate [lindex $gates [string range $kind 5 end]]
-                clock_cell [$gate getName]_leaf_$gate_clones $leaf_gate $x $y [list CLK $sub_net \
-                  GATE [[$gate findITerm GATE] getNet] SCE [[$gate findITerm SCE] getNet] GCLK $leaf_net]
-                incr gate_clones
-              }
-              foreach sink $members {
-                [lindex $sink 0] connect $leaf_net
-              }
-              incr leaf_count
-            }
-          }
-        }
+        incr leaf_count
       }
     }
   }
 }
-puts "designed tree: 1 root, 2 trunk, 2 + 8 H-tree inverters, $tap_count taps at [dict size $taps] places, $sub_count sub-taps,\
- $leaf_count leaves of which $gate_clones clock gates"
+
+# root and trunk
+# The root inverter stands at the clk pin on the south edge and drives a
+# trunk inverter for each column pair at the band centre. In run r15 one
+# trunk inverter for each half drove 0.485 pF routed, and its far
+# first-level input read 0.603 ns of slew. A second root inverter on the
+# port added 0.13 ns at the roots' inputs on placement estimates.
+lassign [box_centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] pin_x pin_y
+set root_net [clock_net clk_root]
+clock_cell clk_root_buffer $tree_cell $pin_x [expr {$core_y0 + $row_height}] [list A $clock_net [output_pin $tree_cell] $root_net]
+set trunk_x [expr {$core_x0 + 4 * $column_width}]
+
+# H-tree
+# Each trunk inverter drives the first-level inverters of its column pair
+# at a quarter of the width, and those the second-level inverters between
+# the pair's columns. The second level has one inverter for every
+# second_fanout taps of its column, and the first level one for every
+# first_fanout second-level inverters of its column pair.
+set first_count 0
+set second_count 0
+for {set side 0} {$side < 2} {incr side} {
+  set first_x [expr {$core_x0 + (4 * $side + 2) * $column_width}]
+  for {set pair [expr {2 * $side}]} {$pair < 2 * $side + 2} {incr pair} {
+    set trunk_net [clock_net clk_trunk_$pair]
+    clock_cell clk_trunk_buffer_$pair $tree_cell [expr {$trunk_x + 20.0 * $pair - 30.0}] $band_mid \
+      [list A $root_net [output_pin $tree_cell] $trunk_net]
+    set place_x [expr {$core_x0 + (2 * $pair + 1) * $column_width}]
+    set seconds {}
+    foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      if {![dict exists $column_taps $column]} {
+        continue
+      }
+      set part 0
+      foreach tap_group [cluster [dict get $column_taps $column] $second_fanout] {
+        # Each cell stands halfway between the place and its taps. With
+        # every second-level cell of a pair at the place, ten of their nets
+        # crossed one met3 gcell of about nine tracks.
+        lassign [centre $tap_group] taps_x taps_y
+        set x [expr {($place_x + $taps_x) / 2}]
+        set y [expr {($band_mid + $taps_y) / 2}]
+        set second_net [clock_net clk_h2_${column}_$part]
+        set second [clock_cell clk_h2_buffer_${column}_$part $tree_cell $x $y \
+          [list [output_pin $tree_cell] $second_net]]
+        dict set cell_column [$second getName] $column
+        foreach tap $tap_group {
+          [[lindex $tap 3] findITerm A] connect $second_net
+        }
+        lappend seconds [list second $x $y $second]
+        incr part
+        incr second_count
+      }
+    }
+    set part 0
+    foreach second_group [cluster $seconds $first_fanout] {
+      lassign [centre $second_group] seconds_x seconds_y
+      set first_net [clock_net clk_h1_${pair}_$part]
+      clock_cell clk_h1_buffer_${pair}_$part $tree_cell [expr {($first_x + $seconds_x) / 2}] \
+        [expr {($band_mid + $seconds_y) / 2}] [list A $trunk_net [output_pin $tree_cell] $first_net]
+      set columns {}
+      foreach second $second_group {
+        [[lindex $second 3] findITerm A] connect $first_net
+        lappend columns [dict get $cell_column [[lindex $second 3] getName]]
+      }
+      # A first-level cell counts as dense if any column that it serves is.
+      set dense_column [lindex $columns 0]
+      foreach column $columns {
+        if {$column in $dense_columns} {
+          set dense_column $column
+        }
+      }
+      dict set cell_column clk_h1_buffer_${pair}_$part $dense_column
+      incr part
+      incr first_count
+    }
+  }
+}
+puts "designed tree: 1 root, 4 trunk, $first_count first-level and $second_count second-level inverters, $tap_count taps,\
+ $sub_count sub-taps, $leaf_count leaves of which $gate_clones clock gates"
+
+# sizing by load
+# A cell below the trunk with few or near loads would run early, so each
+# takes the inverter whose delay at its load comes nearest the level's
+# target, the delay of a clkinv_16 at the 90th percentile of the level's
+# loads. Delay and
+# output slew are straight-line fits to the slow Liberty at 0.3 ns input
+# slew with the 5% derate (ns and pF), and the load is the inputs plus
+# 0.2 fF a micron of the spanning length, the routed rate of run r13's
+# trunk. The levels go from the sub-taps up, since each level's inputs load
+# the level above.
+set inverter_models {
+  sky130_fd_sc_hd__clkinv_16 {0.0383 0.16 0.82 0.04 0.98}
+  sky130_fd_sc_hd__clkinv_8 {0.0204 0.17 1.35 0.03 1.80}
+  sky130_fd_sc_hd__clkinv_4 {0.0103 0.21 2.40 0.02 3.30}
+}
+set input_caps {
+  sky130_fd_sc_hd__clkbuf_4 0.0021 sky130_fd_sc_hd__clkbuf_8 0.0039 sky130_fd_sc_hd__sdlclkp_4 0.0040
+}
+set size_slew 0.45
+set wire_cap 0.0002
+
+proc cell_load {inst} {
+  set points [list [box_centre [$inst getBBox]]]
+  set pins 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[dict exists $::inverter_models [$master getName]]} {
+      set pins [expr {$pins + [lindex [dict get $::inverter_models [$master getName]] 0]}]
+    } else {
+      set pins [expr {$pins + [dict get $::input_caps [$master getName]]}]
+    }
+    lappend points [box_centre [[$iterm getInst] getBBox]]
+  }
+  return [expr {$pins + $::wire_cap * [spanning_length $points]}]
+}
+
+proc model_delay {master load} {
+  lassign [dict get $::inverter_models $master] - base slope
+  return [expr {$base + $slope * $load}]
+}
+
+proc model_slew {master load} {
+  lassign [dict get $::inverter_models $master] - - - base slope
+  return [expr {$base + $slope * $load}]
+}
+
+foreach pattern {clk_sub_buffer_* clk_tap_buffer_* clk_h2_buffer_* clk_h1_buffer_*} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend cells [list $inst [cell_load $inst]]
+    }
+  }
+  set loads [lsort -real [lmap cell $cells {lindex $cell 1}]]
+  set target [model_delay $tree_cell [lindex $loads [expr {int(0.9 * ([llength $loads] - 1))}]]]
+  set resized 0
+  set kept 0
+  foreach cell $cells {
+    lassign $cell inst load
+    if {[dict get $::cell_column [$inst getName]] in $dense_columns} {
+      incr kept
+      continue
+    }
+    set best $tree_cell
+    set best_gap [expr {abs($target - [model_delay $tree_cell $load])}]
+    dict for {master model} $inverter_models {
+      set gap [expr {abs($target - [model_delay $master $load])}]
+      if {[model_slew $master $load] <= $size_slew && $gap < $best_gap} {
+        set best $master
+        set best_gap $gap
+      }
+    }
+    if {$best ne $tree_cell} {
+      $inst swapMaster [$db findMaster $best]
+      incr resized
+    }
+  }
+  puts [format "sizing %s: %d of %d cells smaller, %d kept in dense columns, target %.3f ns" $pattern $resized \
+    [llength $cells] $kept $target]
+}
+
 
 # The clones take over each gate's registers, so the gates and their
 # output nets go.

@@ -30,7 +30,7 @@ STAMP := flow/stamp.sh
 COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc $(OUT)/views/done
 
 .PHONY: all sram-views synth floorplan pdn scan global_place stitch detail_place place cts global_route \
-        detail_route route_repair final picture reports congestion signoff signoff-base signoff-b ci \
+        detail_route tree_trim route_repair final picture reports congestion signoff signoff-base signoff-b ci \
         ci-bench ci-flow ci-early ci-floorplan signoff-early clean FORCE
 .DEFAULT_GOAL := all
 FORCE:
@@ -96,18 +96,22 @@ $(eval $(call stage,cts,$(OUT)/repair.odb))
 $(eval $(call stage,global_route,$(OUT)/cts.odb))
 $(eval $(call stage,detail_route,$(OUT)/global_route.odb,,$(ROUTE_CORES)))
 
-# extraction of the routed wires, one OpenROAD session a corner
 KIT_RCX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+# tree trim: the core_clk tree's inverters resized on the routed block's own extraction
+$(eval $(call stage,tree_trim,$(OUT)/detail_route.odb,flow/extract.tcl $(KIT_RCX).max.calibre,$(ROUTE_CORES)))
+
+# extraction of the routed wires, one OpenROAD session a corner
 EXTRACT := $(OUT)/extract
 
 # $(call extract,CORNER,RULES)
 define extract
-$(OUT)/stamps/extract_$(1).sha: $(OUT)/detail_route.odb FORCE
-	@$$(STAMP) $$@ flow/extract.tcl $(COMMON) $(OUT)/detail_route.odb $(KIT_RCX).$(2).calibre -- NUM_CORES=$(NUM_CORES)
+$(OUT)/stamps/extract_$(1).sha: $(OUT)/tree_trim.odb FORCE
+	@$$(STAMP) $$@ flow/extract.tcl $(COMMON) $(OUT)/tree_trim.odb $(KIT_RCX).$(2).calibre -- NUM_CORES=$(NUM_CORES)
 
 $(EXTRACT)/$(1).spef: $(OUT)/stamps/extract_$(1).sha
 	mkdir -p $(OUT)/logs
-	env BUILD=$(OUT) VIEWS=$(VIEWS) PERIOD=$(PERIOD) STAGE_IN=$(OUT)/detail_route.odb STAGE_OUT=$$@ \
+	env BUILD=$(OUT) VIEWS=$(VIEWS) PERIOD=$(PERIOD) STAGE_IN=$(OUT)/tree_trim.odb STAGE_OUT=$$@ \
 	  RCX_RULES=$(KIT_RCX).$(2).calibre \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/extract.tcl \
 	  2>&1 | tee $(OUT)/logs/extract_$(1).log > /dev/null \
@@ -119,13 +123,13 @@ $(eval $(call extract,slow,max))
 $(eval $(call extract,fast,min))
 
 # route repair: one repair round on the routed base and its extraction
-$(OUT)/stamps/route_repair.sha: $(OUT)/detail_route.odb $(EXTRACT)/slow.spef $(EXTRACT)/fast.spef FORCE
-	@$(STAMP) $@ flow/route_repair.tcl flow/route_edit.tcl flow/slew_fix.tcl $(COMMON) $(OUT)/detail_route.odb \
+$(OUT)/stamps/route_repair.sha: $(OUT)/tree_trim.odb $(EXTRACT)/slow.spef $(EXTRACT)/fast.spef FORCE
+	@$(STAMP) $@ flow/route_repair.tcl flow/route_edit.tcl flow/slew_fix.tcl $(COMMON) $(OUT)/tree_trim.odb \
 	  $(EXTRACT)/slow.spef $(EXTRACT)/fast.spef -- PERIOD=$(PERIOD) NUM_CORES=$(ROUTE_CORES)
 
 $(OUT)/route_repair.odb: $(OUT)/stamps/route_repair.sha
 	mkdir -p $(OUT)/logs $(OUT)/reports
-	env BUILD=$(OUT) VIEWS=$(VIEWS) PERIOD=$(PERIOD) STAGE_IN=$(OUT)/detail_route.odb STAGE_OUT=$@ \
+	env BUILD=$(OUT) VIEWS=$(VIEWS) PERIOD=$(PERIOD) STAGE_IN=$(OUT)/tree_trim.odb STAGE_OUT=$@ \
 	  SPEF_SLOW=$(EXTRACT)/slow.spef SPEF_FAST=$(EXTRACT)/fast.spef \
 	  openroad -exit -no_init -no_splash -threads $(ROUTE_CORES) flow/route_repair.tcl \
 	  2>&1 | tee $(OUT)/logs/route_repair.log > /dev/null \
@@ -167,6 +171,7 @@ place: $(OUT)/repair.odb
 cts: $(OUT)/cts.odb
 global_route: $(OUT)/global_route.odb
 detail_route: $(OUT)/detail_route.odb
+tree_trim: $(OUT)/tree_trim.odb
 
 # reports after placement
 $(OUT)/stamps/reports.sha: $(OUT)/repair.odb FORCE

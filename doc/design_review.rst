@@ -527,3 +527,346 @@ at the fast corner), and showed a weakness that no row foresaw: three scan
 inputs reach their first flops with no buffer, which release 1.0's hold
 buffers had hidden (run record r15). The stitching stage now buffers every
 scan input.
+
+Fifth clock tree review
+-----------------------
+
+The fifth ``core_clk`` tree (plan, sections A fifth tree and Budget of the
+fifth tree, in draft), its ``tree_spacing`` rule and the planned tree trim
+stage were reviewed against the statement of work and the plan by working
+cases through trial databases of that tree on release 1.1's placement, which
+hold its clock tree stage and its first global route without the rule. The
+flow reviewed is the working tree at the time of the review, in which
+``flow/global_route.tcl`` puts the rule on the 144 nets from the root to the
+taps (it had been on all 481 nets above the leaves when the review began)
+and the Makefile runs a ``tree_trim`` stage between detailed routing and
+extraction. The trim stage's script was not yet in the flow. We read a draft
+of it and worked its cases from the stage as the plan describes it.
+
+Every timing figure below comes from global-route estimates with the slow,
+fast and typical Liberty and the SRAMs' typical view, read with the
+functional SDC as the flow reads it (``scan_en`` and ``test_mode`` free) or
+with the shift SDC, so they are estimates. Nothing was routed in detail or
+extracted for the review, and no global route with the rule ran to its end
+(first row). Where a row names the what-if, it means a trial on the global
+route in which the 23 sub-taps whose branches hold a sink more than 0.2 ns
+before the mean of all sinks (all ``clkinv_16``, 13 of them in column 6 and
+6 in column 7) were set to ``clkinv_8``, ``clkinv_4`` and ``clkinv_2`` in
+turn, and the estimates were made again each time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Spacing rule at global route. The plan says that the router routed with
+       ``tree_spacing`` in 2 min 18 s and dropped it from no net. That figure
+       comes from a trial on an earlier version of the tree, which wrote the
+       rule as ``met3:2x met4:2x``. ``create_ndr`` reads that form as a
+       spacing of 0 on every layer (checked by reading the rule back), so the
+       trial had no rule at all, and its routing demand was 988,362 against
+       988,537 without it. With the flow's form (0.6 um) on the 481 nets, the
+       global route stage dropped the rule from ``clk_h1_1_2`` and
+       ``clk_tap_2_band_6``, and the run ended without a result after 24
+       minutes and 121 extra iterations in three passes. The same tree without
+       the rule routed in 2 min 36 s with 19 extra iterations. With the rule
+       on the 144 nets from the root to the taps, the router dropped it from
+       ``clk_h2_2_2`` after 49 extra iterations, and that route had not ended
+       when this review was written.
+     - high
+     - The statement comes out of the plan. The global route stage fails on
+       GRT-0273, because a dropped rule leaves unspaced exactly the nets in
+       the densest places. The rule is tried again only after the H-tree
+       places are spread (next row). The review did not check whether the
+       database keeps the rule on a net that the router dropped it from, since
+       no route with the rule wrote its database.
+     - global route stage log (no GRT-0273, run time near 3 minutes),
+       ``scripts/clock_tree.sh`` at global route
+   * - Crowded H-tree places. All second-level inverters of a column pair
+       stand at one point on the band centre, and all first-level inverters of
+       a half at another. After legalizing, ten second-level inverters of
+       columns 2 and 3 lie within 12 by 17 um at x = 1,441 um, seven at 2,395
+       um and six at 3,349 um, and five first-level inverters at 964 um. On
+       the trial route up to ten tree nets (nine of the 144) cross one 6.9 um
+       gcell of met3 there, which has about nine tracks after the 10%
+       adjustment. A spaced met3 wire keeps both neighbour tracks free (0.38
+       um away), so it takes three tracks, and ten of them would need thirty.
+       Two of the three nets that lost the rule, ``clk_h1_1_2`` and
+       ``clk_h2_2_2``, meet at the place of columns 2 and 3, and the third is
+       a tap net of column 2.
+     - high
+     - Each second-level inverter is placed at the centre of its taps, as taps
+       and sub-taps are, and each first-level inverter at the centre of its
+       loads, so that the band centre carries one run to each place rather
+       than a bundle. Before the rule is routed again, the spaced wires are
+       counted for each met3 gcell on the tree stage's global route.
+     - a count of spaced wires per met3 gcell on the global-route guides (at
+       most three), the global route stage log
+   * - The rule does nothing on met4. The met4 pitch is 0.92 um and the wire
+       0.3 um wide, so wires on neighbouring tracks are already 0.62 um apart,
+       more than the rule's 0.6 um. Only met3 (pitch 0.68 um) gains, from 0.38
+       to 1.06 um, while the plan claims both layers. On the trial route 42%
+       of the guides of the 481 nets lie on met4 (77 of 185 mm), and release
+       1.0's routed third tree had 46% of its met3 and met4 wire above the
+       leaves on met4. The expected halving of the latest growth to about 0.3
+       ns therefore rests on about half of the wire that it assumes.
+     - medium
+     - met4 comes out of the rule, or takes a spacing over 0.62 um if its
+       coupling is wanted off, which costs a track on each side. The expected
+       growth is derived from the met3 wire alone, and the routed estimate of
+       2.50 to 3.24 ns stays open until a routed and extracted run.
+     - ``scripts/tree_levels.tcl`` and the coupling share by level on the
+       routed extraction
+   * - Trim of the early branches. In the what-if, a sub-tap changed alone
+       under its tap moved its own sinks by -0.021 to +0.071 ns as a
+       ``clkinv_8``, by -0.007 to +0.246 ns as a ``clkinv_4`` and by +0.043 to
+       +0.583 ns as a ``clkinv_2`` (whose output then read up to 0.674 ns of
+       slew). Where four sub-taps of one tap changed together, ``clkinv_8``
+       made them 0.049 to 0.058 ns earlier, because the tap above lost their
+       input load. The earliest sink (2.447 ns, ``u_projector/bin[11][2]``)
+       hangs under ``clk_sub_buffer_299``, a ``clkinv_16`` with 24 fF of load
+       in dense column 6, which the dense rule keeps at full size. It comes
+       0.021 ns earlier as a ``clkinv_8`` and 0.007 ns earlier as a
+       ``clkinv_4``. The draft script tries one size step per cell and round
+       and keeps only a step that brings the group nearer the window, so it
+       would leave this branch at ``clkinv_16``, and it gains under 0.035 ns a
+       round on most of the others.
+     - high
+     - Each trial tries every size within the 0.45 ns slew limit and keeps the
+       best, as the tree stage's sizing does. A sub-tap that no size slows
+       gives its leaves to a neighbouring sub-tap at the tree stage, or the
+       dense rule keeps ``clkinv_16`` only above about 40 fF. The plan says
+       that the trim may resize cells in the dense columns, which the tree
+       stage's rule forbids.
+     - the trim stage's report (earliest sink and branch by round),
+       ``scripts/clock_tree.sh`` on the routed block
+   * - Trim of the latest branches. At global route the latest 1% hang under
+       ``clk_tap_buffer_2_below_0`` (61 sinks, the port-0 registers of store
+       bank 2 beyond the lower macro row) and ``clk_tap_buffer_3_band_2``
+       (50), with ``clkinv_16`` at every level above them. The trim can only
+       take load off their parents. A ``clkinv_8`` for a sibling takes 17.9 fF
+       off its parent, about 15 ps at 0.82 ns a pF, and a parent drives three
+       or four inverters. Each level above the latest branch can give it about
+       0.05 ns at most, and every such step makes a sibling's whole branch
+       later.
+     - medium
+     - The budget takes the trim's 0.1 ns of skew from the early side alone. A
+       faster path to the sinks beyond the macro rows of the dense columns,
+       such as a second-level inverter of their own, is a tree stage change.
+     - ``scripts/tree_levels.tcl`` on the routed block, the trim stage's
+       report
+   * - Incremental routes of spaced nets. Each trim round destroys the wires
+       of every net on a resized inverter's pins, its input net with all its
+       siblings and its output net, and routes them again by an incremental
+       global route. These are spaced nets in the dense columns, where the
+       full route had to drop the rule. Run r05 lost its detailed route when
+       an incremental route dropped a clock net's rule (GRT-0273) and stopped
+       at once with GRT-0183, and the detailed route stage keeps
+       ``tree_spacing`` on purpose. The global route stage's own incremental
+       rounds and antenna repair route spaced nets too, wherever detailed
+       placement moves a tree cell.
+     - high
+     - The trim writes its database before each round's incremental route and
+       fails on GRT-0273, so that a stop costs one round and the stage can
+       fall back to the last good one. The detailed route stage also writes
+       its database before each antenna round.
+     - the trim stage's log (no GRT-0273 or GRT-0183) and its databases by
+       round
+   * - Antennas on resized inputs. A ``clkinv_4`` input has a quarter of a
+       ``clkinv_16``'s gate area and a ``clkinv_2`` an eighth (1.152 and 0.576
+       against 4.608 um2). The third tree's review put a 1,000 um met4 run
+       into one ``clkinv_16`` at 347 against 400, so the same run into a
+       ``clkinv_4`` reads about 1,390. The trim's antenna repair would then
+       put diodes on tree nets, and each diode reroutes a spaced net (row
+       above). The stage is to fail if any cell outside the tree changes, but
+       the draft script lets antenna cells come and go.
+     - medium
+     - Each trial checks its input net with ``check_antennas`` and a size that
+       fails is rejected, so that the stage adds no diode. The plan says
+       whether diodes on tree nets are allowed, and the script follows it.
+     - signoff ``antenna``, the trim stage's change check
+   * - ``axil_clk`` against the core mean after routing. On the trial global
+       route ``scripts/clock_tree.sh`` reads ``axil_clk`` 0.178 ns before
+       ``core_clk`` at the slow corner, against 0.350 ns on release 1.1's
+       routed third tree, and the register means that the SDC uses differ by
+       0.170 ns at the slow corner and 0.227 ns at the fast one. The worst
+       hold of the block at global route, in both modes, is a register feeding
+       its core shadow: -0.016 ns at the fast corner into
+       ``u_sequencer/ext_limit_shadow[12]``, launched at 0.897 ns and captured
+       at 1.275 ns. In the what-if the core mean moved by -0.002 to +0.008 ns,
+       but the trim moves the shadows' own branches by up to its window, and
+       it does not look at ``axil_clk``.
+     - medium
+     - The trim stage ends by measuring the balance at both corners, aimed at
+       the mean of the slow and fast offsets, as the fourth tree's review
+       proposed. Where the offset passes 0.15 ns it takes a ``clkbuf_4`` out
+       of the ``axil_clk`` delay chain or adds one, and the plan names those
+       cells among what the stage may change.
+     - ``scripts/clock_tree.sh`` (balance line), signoff ``slack`` (hold at
+       the fast corner), the route repair's count of hold buffers
+   * - Figures of the draft plan. The growth allowances add up to 0.39 ns
+       along the latest 1% (2.908 ns), which would take the latest sink (2.941
+       ns) to 3.331 ns. The text's 0.36 ns is right for the latest sink. The
+       SRAM clock pins read 2.491 to 2.672 ns at the tree stage and 2.539 to
+       2.787 ns at global route, not 2.500 to 2.789 ns. The rule was on 481
+       nets and is now on 144, not 482.
+     - low
+     - The allowances are scaled to 0.36 ns and the figures corrected.
+     - ``scripts/tree_levels.tcl`` at the tree stage
+   * - Setup after the trim. The route repair repairs setup to the base period
+       without the 0.5 ns margin, so whatever routing and the trim take below
+       0.5 ns is left to the B stepping's ECO. On the trial global route only
+       18 endpoints are under 0.9 ns. The worst is the stream input into
+       ``u_sequencer/state[1]`` at +0.462 ns, about +0.18 ns at 12.121 ns,
+       since 60% of the period's change falls on a stream input path. The
+       what-if left one endpoint under 0.5 ns in every variant.
+     - low
+     - The base's route repair passes the 0.5 ns margin to ``repair_timing``
+       through a variable that ``flow/route_edit.tcl`` reads, 0 for the ECO
+       rounds.
+     - the route repair log, signoff ``slack`` of the base at 12.121 ns
+   * - Port registers against the mean. At global route the stream input
+       registers lie 0.085 ns and the stream output registers 0.076 ns before
+       the mean of all sinks, and the register port's within 0.005 ns of its
+       own mean. Port slack is +0.462 ns for setup and +0.078 ns for hold on
+       the stream input, +1.471 and +0.549 ns on the stream output, +7.005 and
+       +0.064 ns into the register port and +9.548 and +0.255 ns out of it.
+       The trim hardly moves the mean from which the port delays count, but it
+       can move a port register's own branch across the whole window.
+     - low
+     - The trim reports the port registers against the mean after each round,
+       as ``scripts/clock_tree.sh`` does.
+     - signoff ``clocks`` (port registers against the mean),
+       ``scripts/clock_tree.sh``
+   * - Stamp and run time of the trim stage. The draft script runs
+       ``flow/extract.tcl`` for each round, which the stage's stamp leaves
+       out. Each round also routes the whole block in detail and extracts it.
+       In release 1.1 the route repair's detailed route took 9.0 minutes and
+       its antenna rounds 12.6 minutes on eight threads, so three rounds add
+       about an hour.
+     - low
+     - ``flow/extract.tcl`` joins the stage's stamp, and the plan gives the
+       stage's run time.
+     - ``make -n`` after a change to ``flow/extract.tcl``, the runs table
+   * - Clock gate enables at the clones, checked. Of the 1,570 clones, 1,287
+       hang under ``clkinv_16`` sub-taps in the dense columns, 162 under
+       ``clkinv_16`` and 121 under ``clkinv_8`` in the others. Their worst
+       ``GATE`` setup is +2.013, +0.822 and +1.237 ns and their worst hold at
+       the fast corner +0.335, +0.517 and +0.635 ns. The 51 clones under 2 ns
+       are projector clones in column 7, whose clock (2.29 ns) comes 0.37 ns
+       before that of the enable's launch register,
+       ``u_sequencer/projector_start`` (2.66 ns), about twenty repeaters away.
+       About +0.35 ns remains at 12.121 ns. ``SCE`` has +4.95 ns of setup and
+       +0.47 ns of hold, and it is constant in both sign-off modes.
+     - none
+     - None. The projector enable is followed on the routed block.
+     - signoff ``slack``
+   * - Scan shift, checked. The worst hold at the fast corner is -0.016 ns
+       (the crossing above, whose ``D`` check stays in shift mode) and -0.010
+       ns at the ``SCD`` pin of ``u_store_bank_2/p0_addr_q[0]`` from
+       ``u_sequencer/framing_event``, whose capture clock is 0.305 ns later at
+       the slow corner (columns 1 and 2). Five endpoints are under 0.05 ns.
+       Among the 2,953 listed hold paths between sub-taps the slack falls as
+       the capture branch gets later than the launch branch. The worst setup
+       is +18.2 ns. The flow's hold repairs see these paths, since they time
+       with ``scan_en`` free.
+     - none
+     - None.
+     - signoff ``slack`` (shift mode, fast corner), ``scripts/scan_shift.sh``
+   * - SRAM clock pins, checked. The twenty pins read 2.539 to 2.787 ns,
+       inside the sinks' 2.447 to 3.156 ns. The half cycle from a clock pin to
+       its capture registers has at least +4.93 ns (store bank 1), and hold at
+       the macro inputs at the fast corner at least +0.068 ns (``addr1[1]`` of
+       grid bank 3). The reads of store bank 2, whose port-0 read registers
+       are now the latest 1%, have at least +5.12 ns.
+     - none
+     - None.
+     - signoff ``slack``, ``scripts/clock_tree.sh``
+   * - Hold at the fast corner after a trim, checked by the what-if. A
+       sub-tap's change at the fast corner is 0.3 to 0.4 times its change at
+       the slow corner, close to the ratio of the mean arrivals (1.11 against
+       2.83 ns), while the spread of early arrivals at the fast corner (0.398
+       ns) is 0.56 of the slow skew (0.709 ns). With the 23 sub-taps at
+       ``clkinv_8``, ``clkinv_4`` and ``clkinv_2`` the count of hold endpoints
+       under 0.05 ns at the fast corner went from 7 to 7, 7 and 9, and the
+       worst stayed at -0.016 ns. The route repair's hold round (at most 1% of
+       the cells, 39 buffers in release 1.1) absorbs that.
+     - none
+     - None.
+     - the route repair log, signoff ``slack`` (hold at the fast corner)
+   * - Clock slew at typical after a trim, checked. A leaf's output slew at
+       typical rises by at most 8 ps as its input slew goes from 0.1 to 0.45
+       ns (``clkbuf_4`` at 25 fF from 0.089 to 0.096 ns, ``sdlclkp_4`` from
+       0.092 to 0.096 ns), and in the what-if the worst register clock pin
+       under the changed sub-taps read 0.120 to 0.123 ns. The trim's 0.45 ns
+       limit at inverter outputs therefore keeps the 150 ps limit.
+     - none
+     - None.
+     - signoff ``clocks``
+   * - The B stepping after a trim, checked by reading. The trim runs in the
+       base, so the ``[frozen]`` table's start database and
+       ``scripts/eco_share.tcl`` already hold its sizes. The ECO round sizes
+       no clock cell (``upsize_slew_drivers`` skips clock nets and
+       ``repair_timing`` leaves the tree alone), locks every unchanged cell,
+       clears no rule and reroutes only nets whose pins changed. The spacing
+       survives unless an antenna repair puts a diode on a tree net (rows on
+       antennas and incremental routes). No ECO round was run on a trimmed
+       database.
+     - none
+     - None beyond those rows.
+     - signoff ``frozen`` of the B stepping, ``scripts/eco_share.tcl``
+
+.. list-table:: What the review ran and read
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Case
+     - Run or read
+     - Not run
+   * - Clone enables, SRAM pins, ports, ``axil_clk``
+     - the trial global route timed with the functional SDC, estimates, slow,
+       fast and typical corners
+     - the same on a routed and extracted block, and with ``scan_en`` and
+       ``test_mode`` at 0 as sign-off reads them
+   * - Scan shift
+     - the trial global route timed with the shift SDC, estimates
+     - the shift simulation
+   * - Fast hold, typical slew, the mean
+     - the what-if of 23 sub-taps at three sizes, Liberty tables of the leaves
+       and inverters
+     - the trim stage itself, whose script is not in the flow
+   * - Routing resources
+     - guides of the 481 nets on the trial route, counted by met3 and met4
+       gcell, the rule read back in both forms, the logs of the global route
+       stage with the rule on 481 and on 144 nets
+     - detailed routing with the rule, and the detours of signal nets, since
+       no global route with the rule ended
+   * - B stepping
+     - ``eco/eco.tcl``, ``eco/eco.mk``, ``flow/route_edit.tcl``,
+       ``flow/slew_fix.tcl``, ``flow/detail_route.tcl``,
+       ``scripts/eco_share.tcl``, the ``[frozen]`` table, run record r05
+     - an ECO round or its sign-off on a trimmed database
+
+The flow took these findings as follows, and trial run r19 covers them on
+copies of release 1.1's database. The spacing rule left global routing and
+is set for the detailed router's first pass alone, on the 144 nets from the
+root to the taps and on met3 only (commit e1dfe12). The second- and
+first-level inverters stand halfway between their places and their loads,
+and the tree's global route then read 3.006 ns and 0.586 ns against
+3.156 ns and 0.709 ns. The trim stage (commit d67fdbc) sets the rule again
+on its rerouted tree nets for the detailed route alone, so that no
+incremental global route meets a rule, adds no antenna diodes, and has
+``flow/extract.tcl`` in its stamp. In r19 its rounds routed without
+GRT-0273 or GRT-0183. Four findings are open. The trim still tries one size
+step a cell and round rather than every size, and in r19 it moved the
+earliest sinks by 0.105 ns in two rounds. It does not look at ``axil_clk``,
+which read 0.26 ns before the core mean routed. It does not report the
+port registers against the mean, which sign-off's ``clocks`` check and
+``scripts/clock_tree.sh`` read. The route repair still repairs setup
+without the 0.5 ns margin. None of them stood in the way of the targets
+in r19, which read 2.471 to 3.014 ns with a skew of 0.543 ns after the
+trim (plan, section Outcome of the fifth tree).
+

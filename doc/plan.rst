@@ -1023,8 +1023,8 @@ A fourth tree
 
 A fourth tree was built and routed in run r15 (commit f27d83f) and then set
 aside, because it routed worse than the third (see Outcome of the fourth
-tree below). The flow builds the third tree. This section describes the
-fourth as it was routed. It kept the inverter H-tree above the taps and the
+tree below). The flow builds the fifth tree (section A fifth tree). This
+section describes the fourth as it was routed. It kept the inverter H-tree above the taps and the
 count of stages, and changed how each level is filled. Every level below the trunk
 has as many cells as its loads need, each cell drives about the same load,
 and cells whose load comes out light are sized down so that they do not run
@@ -1283,7 +1283,7 @@ its latest sink and 0.13 ns wider than r13, with the latest 1% under the
 same tap, ``clk_tap_buffer_2_1_1``, which drives 373 fF of wire into
 sub-taps of ten leaves at 0.633 ns input slew (run r17, The clock tree).
 
-The third tree stays in the flow. Against r13 it routed 0.24 ns tighter in
+Release 1.1 kept the third tree. Against r13 it routed 0.24 ns tighter in
 skew than the fourth tree, the target that both trees miss by more in
 proportion, and it signs off; the fourth tree's insertion delay was
 0.16 ns lower, still over 3.3 ns. On the moved placement (r18) the third
@@ -1296,6 +1296,234 @@ run r15's global-route database, moved the earliest sink from 2.408 to
 2.519 ns at an unchanged latest 3.185 ns (skew 0.666 ns), on estimates. It
 would also need lighter trunk loads, for example a trunk inverter for each
 column pair.
+
+A fifth tree
+~~~~~~~~~~~~
+
+The flow builds the fifth tree. Every tree before it met or nearly met
+the targets before routing and lost them in routing, and the loss sat in
+the dense engine columns. Release
+1.1's extraction (run r18) shows where the wire went. Coupling to the
+signal wires beside them is 39% of the wire capacitance of the tree nets
+above the leaves, at every level from the trunk to the sub-taps, and the
+latest tap, ``clk_tap_buffer_2_1_1``, carried 187 fF to ground and 185 fF
+of coupling. The band's cell density is 0.44 in columns 2 and 3 against
+0.11 and 0.19 in columns 0 and 7, and the global router's guides cover
+met3 there nine times as densely as in the outer columns. The fifth tree
+keeps the fourth tree's levels, filled by load, and changes four things:
+
+- The root inverter drives a trunk inverter for each column pair at the
+  band centre, so that no trunk inverter drives more than three
+  first-level inverters (281 to 328 fF on placement estimates, against
+  372 to 412 fF with one for each half). A second root inverter on the
+  port was tried and added 0.13 ns at the roots' inputs.
+- Each second-level inverter stands halfway between its place and the
+  centre of its taps, and each first-level inverter halfway between its
+  place and its second-level inverters. With every second-level cell of a
+  column pair at the place, ten of them lay within 12 by 17 um and up to
+  ten tree nets crossed one met3 gcell of about nine tracks. Spread, the
+  same tree read 3.006 ns and 0.586 ns at global route against 3.156 ns
+  and 0.709 ns.
+- The cells above the leaves in the five columns with more sinks than the
+  mean (columns 1 to 4 and 6) keep ``clkinv_16`` and are never sized down
+  at the tree stage, since a ``clkinv_8`` turns each picofarad of routing
+  growth into 1.35 ns against 0.82 ns. The sizing by load of the fourth
+  tree applies in the other three columns.
+- The 144 nets from the root to the taps route in detail with twice the
+  default spacing on met3 (``tree_spacing``, 0.6 um), so that the tracks
+  beside them stay free of signal wires and the nearest one lies 1.06 um
+  away instead of 0.38 um. On met4 the track pitch already leaves 0.62 um.
+  The global router could not keep the rule. On all 481 nets above the
+  leaves it dropped the rule from a first-level and a tap net and had not
+  ended after 121 extra iterations in 24 minutes. On the 144 nets it
+  dropped it from ``clk_h2_2_2`` and ``clk_h1_1_2``, each after 50 extra
+  iterations, and with the places spread from ``clk_h2_2_2`` again, where
+  the same tree without the rule routed in 2 min 43 s with 20. The rule is
+  therefore set only for the detailed router's first pass, on the global
+  router's guides, and taken off once the tree is routed, so that no
+  incremental global route meets it (GRT-0183 once stopped one that had to
+  drop a clock net's rule).
+
+A tree trim stage on the routed database then takes out what growth is
+left, where it can be measured (section Tree trim below).
+
+Budget of the fifth tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget is read at the slow corner with the 5% late derate on run r18's
+placement, from ``scripts/tree_levels.tcl`` at the tree stage (placement
+estimates), along the latest and the earliest 1% of the 11,368 sinks. It
+covers every sink of ``core_clk``. The twenty SRAM clock pins read 2.349
+to 2.733 ns at the tree stage, and one of them (``clk1`` of grid bank 1)
+is the earliest sink. Load is the cell's output load, pins and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Fanout, late / early
+     - Load (fF), late / early
+     - Cell delay (ns), late / early
+     - Input arrival (ns), late / early
+     - Growth allowed, late (ns)
+   * - root
+     - 4
+     - 381
+     - 0.389
+     - 0.161
+     - 0.010
+   * - trunk
+     - 2.0 / 2.2
+     - 355 / 280
+     - 0.455 / 0.412
+     - 0.597
+     - 0.070
+   * - first level
+     - 3.0 / 3.0
+     - 222 / 230
+     - 0.366 / 0.336
+     - 1.102 / 1.040
+     - 0.070
+   * - second level
+     - 3.0 / 3.1
+     - 208 / 226
+     - 0.402 / 0.310
+     - 1.479 / 1.390
+     - 0.080
+   * - tap
+     - 3.3 / 2.7
+     - 172 / 159
+     - 0.368 / 0.254
+     - 1.888 / 1.712
+     - 0.060
+   * - sub-tap
+     - 6.0 / 5.2
+     - 85 / 50
+     - 0.229 / 0.148
+     - 2.260 / 1.971
+     - 0.060
+   * - leaf (gate clones late, buffers and clones early)
+     - 7.1 / 4.7 to 5.5
+     - 25 / 15 to 21
+     - 0.415 / 0.28 to 0.37
+     - 2.491 / 2.08 to 2.15
+     - 0.025
+   * - register pin
+     -
+     -
+     -
+     - 2.906 / 2.442
+     - 0.375 in all
+
+The latest sink reads 2.925 ns at the tree stage, so the routed tree may
+grow by 0.375 ns at its latest sink and keep 3.3 ns, and the earliest must
+then stay above 2.6 ns to keep 0.7 ns of skew. The fourth tree grew by
+0.58 ns at its latest 1% and 0.14 ns at its earliest (run r15), most of it
+in the wire into the first and second levels and the taps of the dense
+columns, and no trim that sizes cells could take out 0.44 ns of skew. The
+fifth tree has to keep the latest growth near the allowance by the wire,
+and the trim is left the difference between branches that routing makes,
+which the budget puts at under 0.1 ns. On global route estimates, which do
+not see coupling, the tree reads 2.420 to 3.006 ns (skew 0.586 ns).
+
+Tree trim
+~~~~~~~~~
+
+The tree trim stage (``flow/tree_trim.tcl``) runs on the routed block
+between detailed routing and extraction, and resizes only the inverters
+above the leaves, among ``clkinv_2``, ``clkinv_4``, ``clkinv_8`` and
+``clkinv_16``. Leaves and clock gate clones stay as built, since they set
+the clock slew at the register pins. It extracts the routed block with the
+max rules in a session of its own and reads every sink's arrival at the
+slow corner as ``scripts/clock_tree.tcl`` does, over the same sinks.
+
+Each round aims the branches at a window 0.6 ns wide, 0.1 ns inside the
+skew limit for what rerouting moves. Late branches aim at the mean plus
+half the window, so that the mean arrival, from which the port delays
+count, stays about where it is. Early branches aim at the mean less half
+the window, or at 0.6 ns below the latest sink where that is later. The
+levels are tried from the root down, one move in each group of siblings at
+a time, the earliest branch first: one size step up for a late branch, or
+one step down of a cell, alone or with its children. Every move is judged
+by timing on the last extraction with the new sizes (``swapMaster`` keeps
+the pins, so the parasitics still apply), and it is kept only if it
+brings its group nearer the window, moves neither end of the group nor its
+own branch more than halfway to the target, never takes the latest sink
+later, and keeps every inverter output under 0.45 ns and every tree pin
+under 0.75 ns of slew. The round's moves are then timed together, and
+those that raise the latest sink or the skew are undone. The damping
+follows run r15's prototype at global route, where all early branches
+resized at once took the latest sink from 3.185 to 3.279 ns, because the
+branches share their taps' load.
+
+A round that gains under 10 ps on that timing ends the stage unrouted.
+Otherwise the changed cells are legalized with every other cell locked,
+the nets whose pins moved are routed again, the rerouted tree nets above
+the sub-taps with the ``tree_spacing`` rule for the detailed route alone,
+and the round's database is extracted and measured. The stage stops when a
+round gains under 10 ps or after three rounds, and keeps the previous
+round's database if a round raised the latest sink by more than 5 ps or
+the skew. It fails if any cell outside the tree changed. It adds no
+antenna diodes, which would be cells outside the tree: antenna misses on
+the rerouted nets are left to the route repair, which repairs every net.
+Its report, ``tree_trim.txt``, gives the tree after each round.
+
+
+Outcome of the fifth tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r19 built the fifth tree on copies of release 1.1's placed database and
+took it through the flow's stages to the final database. Every figure is
+``core_clk`` from ``scripts/clock_tree.sh`` at the slow corner with the 5%
+derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+   * - tree stage, placement estimates
+     - 2.349
+     - 2.703
+     - 2.925
+     - 0.576
+   * - global route, estimates
+     - 2.420
+     - 2.799
+     - 3.006
+     - 0.586
+   * - detailed route without the spacing rule, first pass
+     - 2.450
+     - 2.857
+     - 3.100
+     - 0.650
+   * - detailed route with the rule, routed and extracted
+     - 2.366
+     - 2.781
+     - 3.009
+     - 0.643
+   * - after two trim rounds
+     - 2.471
+     - 2.801
+     - 3.014
+     - 0.543
+
+The latest sink grew by 0.084 ns from the tree stage to the routed block,
+against 0.58 ns for the fourth tree and the 0.375 ns of the budget, and
+the earliest by 0.017 ns. The rule took the coupling share of the tree
+nets on it from 27 to 41% in release 1.1 down to 24 to 31%, and 0.09 ns off
+the mean. The latest 1% moved out of the dense engine columns to the taps
+of columns 0 and 1, behind the trunk net of the west column pair (311 fF
+routed). The trim's first round sized ten inverters down (five taps, four
+sub-taps and a second-level inverter, each to ``clkinv_8``) and its second
+one sub-tap to ``clkinv_4``, which took the earliest sinks from 2.366 to
+2.471 ns at a latest sink 5 ps later. Its third round gained under 10 ps on
+the what-if timing and was not routed. Both targets are met with 0.29 ns
+and 0.16 ns to spare on this trial. The figures of a clean run, which
+routes with 14 threads and so in other detail, are recorded in the runs.
 
 Repair margins
 --------------
@@ -1335,7 +1563,9 @@ diodes, about 1 fF each);
 hold repair at the 0.05 ns margin; a ``buf_2`` beside each SRAM input that
 fails the antenna check; then placement of the changed cells alone,
 routing of the changed nets and antenna repair until no net fails; the
-round's closing report lists the pins over 0.75 ns on its own extraction
+round's closing report lists the pins over 0.75 ns on its own extraction,
+made like the stage's with the max rules at the slow corner and the min
+rules at the fast
 (none in run r13, whose sign-off read no pin over the limit, the worst at
 0.610 ns on an SRAM address input). The
 round leaves out ``repair_design``, whose buffers are sized on wire-load

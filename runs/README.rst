@@ -193,6 +193,15 @@ Runs
      - 0 (32.72% of the routing resources used)
      - 0 router violations; DRC and LVS clean; 0 antenna nets; no slew, capacitance or fanout pin over its limit
      - 50.7% utilization; ECO added 2 hold buffers (0.001%); core_clk 2.849 to 3.806 ns, skew 0.958 ns
+   * - r19 (trials of the fifth tree on copies of r18's database, stage scripts by hand)
+     - e1dfe12 and d67fdbc, trial copies
+     - final database of the base; no sign-off
+     - +0.587 after the route repair, the flow's own timing; +0.64 after global-route repair
+     - 0.00
+     - +0.061 after the route repair, fast corner, its own extraction
+     - 0 (32.91% of the routing resources used)
+     - 0 router violations; antenna rounds of 100, 7 and 1 nets
+     - core_clk 2.366 to 3.009 ns routed (skew 0.643 ns), 2.471 to 3.014 ns after the trim (0.543 ns)
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::
@@ -266,3 +275,11 @@ design, bench (16 of 16), coverage and mutants with the ``back_to_back``
 bench, the flow through detailed placement, the early sign-off and the
 floorplan check (82 passed, 0 failed); lock is not applicable in that
 clone.
+
+A rehearsal of ``.ci/run`` on a clean clone of commit d67fdbc, with an
+empty HOME, passed in 1,004 s beside the trial routing of r19: design,
+bench 16 of 16, coverage 7 of 7, mutants 2 of 2, the flow through detailed
+placement, the early sign-off (sdc, constrained, exceptions, placement) and
+the floorplan check (82 passed, 0 failed); lock is not applicable in the
+clone.
+

@@ -64,6 +64,23 @@ Release 1.1 against release 1.0 (commit 350c12e, run r13):
   by load, routed at 2.450 to 3.521 ns with 1.071 ns of skew in run r15
   (commit f27d83f) and was not kept, since the third tree's skew is tighter.
 
+## After release 1.1
+
+Main now builds a fifth clock tree (plan, sections A fifth tree to Outcome
+of the fifth tree): a trunk inverter for each column pair, the H-tree's
+second and first levels spread between their places and their loads, no
+tree cell sized down in the dense engine columns, twice the default met3
+spacing on the tree nets from the root to the taps in detailed routing, and
+a tree trim stage on the routed block (`flow/tree_trim.tcl`) that resizes
+the tree's inverters in damped rounds on the block's own extraction. The
+route repair and the ECO rounds read each corner on its own extraction. In
+trial run r19, on copies of release 1.1's placed database, the tree reads
+core_clk 2.366 to 3.009 ns routed (skew 0.643 ns) and 2.471 to 3.014 ns
+after the trim (skew 0.543 ns), inside both limits
+(`runs/r19_fifth_tree.rst`). No sign-off has run on this flow yet. Release
+1.2 will be a clean `make -j2 signoff` of it, and until then the table
+below gives release 1.1's figures.
+
 ## Targets and results
 
 Targets are the specification's. Figures come from the commit and run named
@@ -83,8 +100,8 @@ r18 (release 1.1) at commit d7448bd unless the row names another run.
 | testbench | every run passes | 12 runs, 16 of 16 items, and the `back_to_back` bench; gate-level 24 of 24 on the synthesized and final netlists | r18, both sign-off runs |
 | coverage | 90% of lines and branches | 100% of lines (1,737), 100% of branches (993) | r18 |
 | mutants | 85% of 30, and 70% of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic (95%) | r18 |
-| clock insertion delay | at most 3.3 ns, slow corner | core_clk 3.806 ns (earliest 2.849 ns), SRAM clock pins 2.903 to 3.408 ns; axil_clk 2.979 ns; missed on the third attempt and its revisions (r10: 4.610 ns; r13, release 1.0, before the scan input buffers moved the placement: 3.677 ns) and on the fourth, not kept (r15: 3.521 ns) | `scripts/clock_tree.sh`, r18 base and B stepping; r13 |
-| clock skew | at most 0.7 ns over every sink | core_clk 0.958 ns; axil_clk 0.038 ns, its mean 0.35 ns before the core mean; missed (r10: 1.063 ns; r13: 0.829 ns; fourth tree, not kept, r15: 1.071 ns) | `scripts/clock_tree.sh`, r18 base and B stepping; r13 |
+| clock insertion delay | at most 3.3 ns, slow corner | core_clk 3.806 ns (earliest 2.849 ns), SRAM clock pins 2.903 to 3.408 ns; axil_clk 2.979 ns; missed on the third attempt and its revisions (r10: 4.610 ns; r13, release 1.0, before the scan input buffers moved the placement: 3.677 ns) and on the fourth, not kept (r15: 3.521 ns); the fifth, in main, 3.014 ns in trial r19, not yet signed off | `scripts/clock_tree.sh`, r18 base and B stepping; r13 |
+| clock skew | at most 0.7 ns over every sink | core_clk 0.958 ns; axil_clk 0.038 ns, its mean 0.35 ns before the core mean; missed (r10: 1.063 ns; r13: 0.829 ns; fourth tree, not kept, r15: 1.071 ns); the fifth, in main, 0.543 ns in trial r19, not yet signed off | `scripts/clock_tree.sh`, r18 base and B stepping; r13 |
 | clock slew and port registers | 150 ps at typical; port registers within 0.5 ns of the mean | clocks check passes, 16 of 16 items (worst clock pin 145.9 ps); core_clk port registers at most 0.261 ns from the core mean at the slow corner in functional mode (0.439 ns in shift mode, limit 1.5 ns) | r18 sign-off runs |
 | electrical | slew 0.75 ns, Liberty capacitance and fanout | no pin over any limit in either revision; worst slew 0.640 ns (an SRAM address input), worst SRAM output load 17.53 fF of 27.56 fF | r18 sign-off runs (r12: 14 slew pins, worst 0.877 ns; r16: one SRAM output at 27.69 fF) |
 | scan chains | eight, seven on core_clk and one on axil_clk | eight chains, seven of 1,621 or 1,622 flops on clk and one of 135 on axil_clk; every chain shifts (10 of 10 items) in both revisions | `scripts/scan_shift.sh`, r18 final and ECO netlists |

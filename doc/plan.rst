@@ -1510,6 +1510,11 @@ derate:
      - 2.801
      - 3.014
      - 0.543
+   * - final database, after the route repair
+     - 2.490
+     - 2.817
+     - 3.029
+     - 0.539
 
 The latest sink grew by 0.084 ns from the tree stage to the routed block,
 against 0.58 ns for the fourth tree and the 0.375 ns of the budget, and
@@ -1521,8 +1526,8 @@ routed). The trim's first round sized ten inverters down (five taps, four
 sub-taps and a second-level inverter, each to ``clkinv_8``) and its second
 one sub-tap to ``clkinv_4``, which took the earliest sinks from 2.366 to
 2.471 ns at a latest sink 5 ps later. Its third round gained under 10 ps on
-the what-if timing and was not routed. Both targets are met with 0.29 ns
-and 0.16 ns to spare on this trial. The figures of a clean run, which
+the what-if timing and was not routed. Both targets are met, with 0.27 ns
+and 0.16 ns to spare on the trial's final database. The figures of a clean run, which
 routes with 14 threads and so in other detail, are recorded in the runs.
 
 Repair margins

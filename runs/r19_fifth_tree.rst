@@ -425,11 +425,45 @@ The round's own closing report, on its per-corner extraction::
   after slew slow: 0 pins over 0.750 ns
 
 On the final database the clock tree check read 2.366 to 3.009 ns (skew
-0.643 ns) in both modes, the routed figure unchanged. The worst setup path
-in the flow's own timing, with ``scan_en`` and ``test_mode`` free, is
-+0.587 ns against +0.731 ns in release 1.1; sign-off was not run on a
-trial database, so its figure and the B stepping's at 12.121 ns are not
-known yet.
+0.643 ns) in both modes, the routed figure unchanged. The same stages then
+ran on the trimmed database at twelve threads::
+
+  before hold fast: worst 0.025 ns, total 0.000 ns, 0 failing endpoints
+  route_repair: 117 resized, 11 added, 0 removed, 0 moved of 158580 cells
+  after setup slow: worst 0.549 ns, total 0.000 ns, 0 failing endpoints
+  after hold fast: worst 0.061 ns, total 0.000 ns, 0 failing endpoints
+  after slew slow: 0 pins over 0.750 ns
+
+and the clock tree check on that final database read::
+
+  clock      sinks  flops srams  min (ns) mean (ns)  max (ns) skew (ns)
+  core_clk   11368  11348    20     2.490     2.817     3.029     0.539
+  axil_clk     135    135     0     2.507     2.528     2.547     0.040
+  clock tree, func mode: PASS
+  clock tree, shift mode: PASS
+
+The flow's own worst setup path, with ``scan_en`` and ``test_mode`` free,
+reads +0.549 ns against +0.731 ns in release 1.1.
+
+Part of the sign-off ran on the untrimmed trial's final database, in a
+copy of the checkout whose ``build/flow`` held that database, r18's
+synthesized netlist and r18's SRAM views: ``signoff run signoff/ace.toml
+-j 4 --only parasitics,slack,clocks,electrical``::
+
+  PASS  electrical   19 of 19 items passed, 684 s
+  PASS  parasitics   3 of 3 items passed, 687 s
+  PASS  slack        36 of 36 items passed, 687 s
+  PASS  clocks       16 of 16 items passed, 992 s
+  figures: period_ns=12.594 setup_slack_ns=0.90932 hold_slack_ns=0.028055
+
+Setup reads +0.909 ns (release 1.1: +0.780 ns), hold +0.028 ns at the
+fast corner (+0.048 ns), the worst register clock pin 112.7 ps at typical
+and the worst slew 0.626 ns. The worst hold path runs from the stream input
+``s_axis_tdata[4]`` into ``u_classifier/st_wr_data[4]``, where the route
+repair's own timing read +0.061 ns: on this input path the two differ by
+33 ps, against 3 ps on release 1.1's worst hold path, a register pair. The
+cause was not looked into. The trimmed database, the base at 12.121 ns,
+the B stepping and every other check were not signed off.
 
 .. image:: r19_tree.png
 
@@ -509,9 +543,10 @@ found. Nothing frozen went uncompared in r18.
 What was not run
 ----------------
 
-No trial ran sign-off, the B stepping's ECO round, its sign-off or the
-views, and the own checks other than the clock tree check were not run on a
-trial database. The trials ran from r18's placement with trial copies of
+Beyond the four sign-off checks above on the untrimmed database, no trial
+ran sign-off, the B stepping's ECO round, its sign-off or the views, and the
+own checks other than the clock tree check were not run on a trial
+database. The trials ran from r18's placement with trial copies of
 the stage scripts; the tree stage and the global route of variant a5 used
 commit e1dfe12's tree, its detailed route the rule on met3 and met4 (met4's
 pitch makes the met4 part void, and the commit sets met3 alone), and the

@@ -403,11 +403,53 @@ inverters changed passed on both rounds' databases. Why the wires were gone
 was not found; the round's figures come from its own extraction, so they
 stand.
 
-On release 1.1's routed third tree, a first version of the stage (before
-the rule and the antenna change) ran three rounds: 27 and 8 sub-taps and
-taps sized down took the tree from 2.849 to 3.806 ns (skew 0.958 ns) to a
-skew of 0.841 ns on the what-if timing, by the load that they took off
-their parents, and its third round found no move.
+A first version of the stage, which rerouted with the default rule and
+repaired antennas itself, was tried on release 1.1's routed detailed-route
+database (the third tree, every inverter a ``clkinv_16``) at six threads,
+45 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+     - Cells changed
+   * - 0
+     - 2.849
+     - 3.309
+     - 3.802
+     - 0.952
+     -
+   * - 1
+     - 2.849
+     - 3.311
+     - 3.718
+     - 0.869
+     - 25 sub-taps and 2 taps to ``clkinv_8``
+   * - 2
+     - 2.820
+     - 3.285
+     - 3.665
+     - 0.845
+     - 6 sub-taps and a tap to ``clkinv_8``, a sub-tap to ``clkinv_4``
+
+Its third round found no move. On that tree the stage took 0.14 ns off the
+latest sink, by the load that smaller sub-taps took off their taps, but the
+early column 7 branch could not be slowed within the 0.45 ns output slew
+limit, and both targets stayed missed. The same version with the spacing
+rule on its rerouted nets read 3.752 ns and 0.903 ns after round 1, worse
+than without the rule, on a tree whose nets had been routed without it.
+Round 0 matched ``scripts/clock_tree.sh`` on the input to the picosecond.
+The check that only tree cells change was seen to fail once: a trial copy
+that also changed ``_1702_`` from ``inv_1`` to ``inv_2`` stopped with
+``[ERROR FLW-0109] 1 cells outside the clock tree changed`` and wrote no
+database. In that run's second round the detailed router also rerouted
+``clk_root``, whose pins had not changed (its extracted resistance fell
+from 594 to 371 Ohm). Upsizing moves, ``clkinv_2`` and the dropping of a
+round that made the tree worse have not yet been exercised.
 
 The route repair and the final database
 ---------------------------------------

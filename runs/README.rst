@@ -195,10 +195,10 @@ Runs
      - 50.7% utilization; ECO added 2 hold buffers (0.001%); core_clk 2.849 to 3.806 ns, skew 0.958 ns
    * - r19 (trials of the fifth tree on copies of r18's database, stage scripts by hand)
      - e1dfe12 and d67fdbc, trial copies
-     - final database of the base; sign-off's parasitics, slack, clocks and electrical on the untrimmed one (all pass)
-     - +0.909 routed and extracted, untrimmed; +0.549 after the route repair of the trimmed one, the flow's own timing
+     - final database of the base, untrimmed and trimmed; sign-off's parasitics, slack, clocks and electrical on both (all pass)
+     - +0.944 routed and extracted, trimmed (+0.909 untrimmed)
      - 0.00
-     - +0.028 routed and extracted, fast corner, untrimmed
+     - +0.029 routed and extracted, fast corner, trimmed (+0.028 untrimmed)
      - 0 (32.91% of the routing resources used)
      - 0 router violations; antenna rounds of 100, 7 and 1 nets
      - core_clk 2.366 to 3.009 ns routed (skew 0.643 ns), 2.471 to 3.014 ns after the trim (0.543 ns), 2.490 to 3.029 ns final (0.539 ns)

@@ -504,8 +504,19 @@ and the worst slew 0.626 ns. The worst hold path runs from the stream input
 ``s_axis_tdata[4]`` into ``u_classifier/st_wr_data[4]``, where the route
 repair's own timing read +0.061 ns: on this input path the two differ by
 33 ps, against 3 ps on release 1.1's worst hold path, a register pair. The
-cause was not looked into. The trimmed database, the base at 12.121 ns,
-the B stepping and every other check were not signed off.
+cause was not looked into. The same four checks on the trimmed trial's
+final database, at ``-j 8``::
+
+  PASS  electrical   19 of 19 items passed, 689 s
+  PASS  parasitics   3 of 3 items passed, 693 s
+  PASS  slack        36 of 36 items passed, 694 s
+  PASS  clocks       16 of 16 items passed, 951 s
+  figures: period_ns=12.594 setup_slack_ns=0.94385 hold_slack_ns=0.029339
+
+with the same worst hold path, the worst register clock pin at 112.7 ps at
+typical, and the stream port registers 0.184 ns from the mean (at most
+0.5 ns). The base at 12.121 ns, the B stepping and every other check were
+not run on a trial database.
 
 .. image:: r19_tree.png
 
@@ -585,7 +596,7 @@ found. Nothing frozen went uncompared in r18.
 What was not run
 ----------------
 
-Beyond the four sign-off checks above on the untrimmed database, no trial
+Beyond the four sign-off checks above, no trial
 ran sign-off, the B stepping's ECO round, its sign-off or the views, and the
 own checks other than the clock tree check were not run on a trial
 database. The trials ran from r18's placement with trial copies of

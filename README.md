@@ -78,8 +78,9 @@ trial run r19, on copies of release 1.1's placed database, the tree reads
 core_clk 2.366 to 3.009 ns routed (skew 0.643 ns) and 2.471 to 3.014 ns
 after the trim (skew 0.543 ns), and 2.490 to 3.029 ns (skew 0.539 ns) on
 its final database, inside both limits (`runs/r19_fifth_tree.rst`). Only
-four of the sign-off's checks have run on this flow (parasitics, slack,
-clocks and electrical, all passing on the untrimmed trial). Release
+four of the sign-off's checks have run on this flow: parasitics, slack,
+clocks and electrical pass on the trial's final database (setup +0.944 ns,
+hold +0.029 ns). Release
 1.2 will be a clean `make -j2 signoff` of it, and until then the table
 below gives release 1.1's figures.
 

@@ -516,9 +516,14 @@ clock_tree_synthesis -clk_nets [list [[[$block findBTerm axil_clk] getNet] getNa
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 detailed_placement
 
-# The port delays count from a register at the mean arrival.
+# The port delays count from the register nearest the mean arrival, which
+# read_sdc picks on the timing that it finds, so the built trees' wires are
+# estimated before it, and again after it, since a port load set after them
+# is timed wrongly until then.
+estimate_parasitics -placement
 read_constraints_after_tree
 estimate_parasitics -placement
+puts "port reference: [at_mean_arrival core_clk] [at_mean_arrival axil_clk]"
 
 # register clock balance
 # The register clock comes from the same root outside the block, so its tree

@@ -19,6 +19,16 @@ global_route -verbose -congestion_report_file $::env(BUILD)/reports/global_route
 
 # repair on global route parasitics
 estimate_parasitics -global_routing
+# The port delays count from the register nearest the mean clock arrival,
+# which read_sdc picks on the timing that it finds. Read above, before any
+# parasitics, it may pick a register whose arrival is tens of picoseconds off
+# the mean on wires (30 ps at the fast corner in the route repair, run r21),
+# so the SDC is read again on the global route's parasitics, and they are
+# estimated again after it, since a port load set after them is timed wrongly
+# until then.
+read_constraints_after_tree
+estimate_parasitics -global_routing
+puts "port reference: [at_mean_arrival core_clk] [at_mean_arrival axil_clk]"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement

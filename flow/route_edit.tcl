@@ -188,11 +188,27 @@ step_time load $start
 # the previous round's own extraction after it
 set start [clock seconds]
 if {[info exists ::env(SPEF_SLOW)] && $::env(SPEF_SLOW) ne ""} {
-  read_spef -corner slow $::env(SPEF_SLOW)
-  read_spef -corner fast $::env(SPEF_FAST)
+  set start_spef [dict create slow $::env(SPEF_SLOW) fast $::env(SPEF_FAST)]
+  dict for {corner spef} $start_spef {
+    read_spef -corner $corner $spef
+  }
 } else {
   extract_corners $::env(BUILD)/${round}_start
+  set start_spef [dict create slow $::env(BUILD)/${round}_start_slow.spef \
+    fast $::env(BUILD)/${round}_start_fast.spef]
 }
+# The port delays count from the register nearest the mean clock arrival,
+# which read_sdc picks on the timing that it finds. Read above, before any
+# parasitics, the SDC picked a register whose fast-corner arrival was 30 ps
+# after the one that sign-off picks on the same wires (run r21), and this
+# stage read hold on the stream inputs 30 ps better than sign-off. So the
+# SDC is read again on the parasitics, and they again after it, since a port
+# load set after them is timed wrongly until they are read again.
+read_constraints_after_tree
+dict for {corner spef} $start_spef {
+  read_spef -corner $corner $spef
+}
+puts "port reference: [at_mean_arrival core_clk] [at_mean_arrival axil_clk]"
 step_time parasitics $start
 
 # failing paths before repair

@@ -870,3 +870,13 @@ without the 0.5 ns margin. None of them stood in the way of the targets
 in r19, which read 2.471 to 3.014 ns with a skew of 0.543 ns after the
 trim (plan, section Outcome of the fifth tree).
 
+Release 1.2's clean run r20 then covered on a routed, trimmed and
+extracted block what the review had left unrun: sign-off in both modes and
+at every corner with ``scan_en`` and ``test_mode`` held as it reads them
+(clone enables, SRAM pins and ports in ``slack``; port registers against the
+mean in ``clocks``, at most 0.158 ns in the functional mode), the shift
+simulation on the final and ECO netlists, fast-corner hold (+0.030 ns),
+detailed routing with the rule (0 router violations) and an ECO round and
+its sign-off on the trimmed database (the round changed no cell; frozen 9
+of 9). The four open findings above stay open.
+

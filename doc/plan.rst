@@ -1530,6 +1530,45 @@ the what-if timing and was not routed. Both targets are met, with 0.27 ns
 and 0.16 ns to spare on the trial's final database. The figures of a clean run, which
 routes with 14 threads and so in other detail, are recorded in the runs.
 
+The clean run of release 1.2 (run r20, commit ad553d8) measured, with the
+same script on its own databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+   * - detailed route with the rule, routed and extracted
+     - 2.366
+     - 2.781
+     - 3.008
+     - 0.641
+   * - trim round 1, kept
+     - 2.408
+     - 2.785
+     - 3.008
+     - 0.600
+   * - trim round 2, dropped (latest sink 7 ps later)
+     - 2.464
+     - 2.801
+     - 3.015
+     - 0.551
+   * - final database, after the route repair, both modes
+     - 2.410
+     - 2.788
+     - 3.007
+     - 0.597
+
+The trim figures are the stage's own, on each round's max-rule extraction;
+the final row is ``scripts/clock_tree.sh``. Both targets are met in the
+release, with 0.29 ns and 0.10 ns to spare. The trim's rule of keeping a
+round only if neither the latest sink nor the skew rose dropped round 2,
+whose skew was 49 ps better at a latest sink 7 ps later; with both figures
+inside their limits the rule gives up skew margin for insertion margin.
+
 Repair margins
 --------------
 

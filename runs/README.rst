@@ -202,6 +202,24 @@ Runs
      - 0 (32.91% of the routing resources used)
      - 0 router violations; antenna rounds of 100, 7 and 1 nets
      - core_clk 2.366 to 3.009 ns routed (skew 0.643 ns), 2.471 to 3.014 ns after the trim (0.543 ns), 2.490 to 3.029 ns final (0.539 ns)
+   * - r20 (release 1.2: clean checkout, make -j2 signoff, both revisions)
+     - ad553d8
+     - GDS of both revisions; whole sign-off of the base (SIGNOFF PASS ace, 28 passed), of the base at 12.121 ns (+0.458) and of the B stepping (SIGNOFF PASS ace-eco, 29 passed, after an ECO round that changed no cell); own checks and views of both revisions
+     - +0.931 routed and extracted; +0.64 after global-route repair
+     - 0.00
+     - +0.030 routed and extracted, fast corner
+     - 0 (32.91% of the routing resources used)
+     - 0 router violations; DRC and LVS clean; 0 antenna nets; no slew, capacitance or fanout pin over its limit
+     - 50.8% utilization; ECO round changed no cell (0%); core_clk 2.410 to 3.007 ns, skew 0.597 ns, in both revisions
+   * - r21 (port delays' reference register; route repair, final, tree stage and global route by hand on copies)
+     - 7a6fae7, trial copies
+     - route repair and final database of r19's trimmed trial; sign-off's parasitics and slack on it (pass); tree stage and global route from r20's placement
+     - +0.944 routed and extracted (sign-off)
+     - 0.00
+     - +0.056 routed and extracted, fast corner (the route repair's own figure +0.058)
+     - 0 (32.91%)
+     - not checked beyond the route repair's router
+     - the route repair repaired one more stream input path to its hold margin
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::
@@ -283,3 +301,9 @@ placement, the early sign-off (sdc, constrained, exceptions, placement) and
 the floorplan check (82 passed, 0 failed); lock is not applicable in the
 clone.
 
+A rehearsal of ``.ci/run`` on a clean clone of commit 7a6fae7, with an
+empty HOME, passed in 749 s at the lowest priority beside run r20's route
+repair: design, bench, coverage and mutants, the flow through detailed
+placement, the early sign-off (constrained, exceptions, sdc, placement)
+and the floorplan check (82 passed, 0 failed); lock is not applicable in
+the clone.

@@ -307,3 +307,7 @@ repair: design, bench, coverage and mutants, the flow through detailed
 placement, the early sign-off (constrained, exceptions, sdc, placement)
 and the floorplan check (82 passed, 0 failed); lock is not applicable in
 the clone.
+
+A rehearsal of ``.ci/run`` on a clean clone of commit f878965 (release
+1.2's records), with an empty HOME, passed in 834 s on an otherwise idle
+machine: the same groups, the floorplan check 82 passed, 0 failed.

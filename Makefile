@@ -270,6 +270,8 @@ signoff-b: $(FINAL)/ace.gds
 	  CLOCK_TREE_REPORT=$(ECO)/reports/clock_tree.txt scripts/clock_tree.sh || echo clock_tree-b >> $(SIGNOFF_OUT)/failed-b
 	env SCAN_SHIFT_BUILD=$(ECO)/checks/scan_shift scripts/scan_shift.sh $(ECO)/ace.v || echo scan_shift-b >> $(SIGNOFF_OUT)/failed-b
 	env XCHECK_BUILD=$(ECO)/checks/xcheck scripts/xcheck.sh $(ECO)/ace.v || echo xcheck-b >> $(SIGNOFF_OUT)/failed-b
+	env BUILD=$(ECO) PLACED=$(ECO)/ace.odb openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	  scripts/check_floorplan.tcl || echo check_floorplan-b >> $(SIGNOFF_OUT)/failed-b
 	$(MAKE) --no-print-directory views REVISION=b HANDOFF_FINAL=$(ECO) HANDOFF_PERIOD=12.121 \
 	  HANDOFF_PARASITICS=$(abspath $(SIGNOFF_OUT))/ace-eco/parasitics \
 	  || echo views-b >> $(SIGNOFF_OUT)/failed-b

@@ -301,7 +301,10 @@ On ``build/eco/ace.odb`` at 12.121 ns, ``scripts/clock_tree.sh`` reads the
 base's figures in both modes (core_clk 2.410 to 3.007 ns, skew 0.597 ns;
 axil_clk 2.508 to 2.549 ns): PASS. The scan shift (10 of 10), the
 four-state check on the ECO netlist (34 of 34) and the view check with the
-sign-off run's SPEF (42 of 42) pass. The base's and the B stepping's LEF
+sign-off run's SPEF (42 of 42) pass. Make does not run the floorplan check
+on the B stepping at ad553d8; run by hand after make on
+``build/eco/ace.odb``, with the command that make gives the base, it
+passed 82 of 82. The Makefile now runs it on both revisions. The base's and the B stepping's LEF
 abstracts are identical (``cmp``).
 
 Make ended at 04:06, 4 h 14 min after the start, with an empty list of

@@ -116,6 +116,9 @@ output multiplier, rest on 20,000 random cycles rather than a proof (also
 in r18). The own checks on r20's final databases pass on both revisions:
 the clock tree (above), the scan shift (10 of 10), the four-state check
 (34 of 34), the floorplan check (82 of 82) and the view check (42 of 42).
+Make ran the floorplan check on the base alone; on the B stepping's
+database it ran by hand after make, with the same command, and the
+Makefile now runs it on both.
 
 ## Release 1.2
 
@@ -178,8 +181,8 @@ which installs what it needs first.
 above and the hand-off views (`make views`), then the B stepping: the
 timing ECO on the routed base (`make eco`), its sign-off
 (`signoff/ace_eco.toml`, named `ace-eco`) with the instance share, the
-clock tree, scan shift and four-state checks on its database, and its
-views. It takes hours and runs outside CI. With `SIGNOFF_RECORD=--record`
+clock tree, scan shift, four-state and floorplan checks on its database,
+and its views. It takes hours and runs outside CI. With `SIGNOFF_RECORD=--record`
 the two whole sign-off runs write their figures to `runs/signoff.csv`, as
 for a release; without it, their record check compares with that file. With `make -j2 signoff` the
 base's checks (`signoff-base`) and the B stepping (`signoff-b`) run side by

@@ -1565,9 +1565,10 @@ same script on its own databases:
 The trim figures are the stage's own, on each round's max-rule extraction;
 the final row is ``scripts/clock_tree.sh``. Both targets are met in the
 release, with 0.29 ns and 0.10 ns to spare. The trim's rule of keeping a
-round only if neither the latest sink nor the skew rose dropped round 2,
-whose skew was 49 ps better at a latest sink 7 ps later; with both figures
-inside their limits the rule gives up skew margin for insertion margin.
+round only if it raised the latest sink by at most 5 ps and did not raise
+the skew dropped round 2, whose skew was 49 ps better at a latest sink
+7 ps later; with both figures inside their limits the rule gives up skew
+margin for insertion margin.
 
 Repair margins
 --------------

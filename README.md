@@ -44,9 +44,9 @@ Release 1.2 against release 1.1 (commit d7448bd, run r18):
 - A tree trim stage on the routed block (`flow/tree_trim.tcl`), between
   detailed routing and extraction: it resizes the tree's inverters in
   damped rounds on the block's own extraction, routes what changed, and
-  keeps a round only if it raised neither the latest sink nor the skew. In
-  r20 it kept one round of ten inverters (skew 0.641 to 0.600 ns) and
-  dropped a second that made the latest sink 7 ps later.
+  keeps a round only if it raised the latest sink by at most 5 ps and did
+  not raise the skew. In r20 it kept one round of ten inverters (skew 0.641
+  to 0.600 ns) and dropped a second that made the latest sink 7 ps later.
 - The route repair and the ECO rounds extract each corner with its own
   rules, so that their fast-corner hold figures read minimum-rule wires.
 - In trial run r19 the fifth tree grew 0.08 ns at its latest sink from

@@ -220,6 +220,15 @@ Runs
      - 0 (32.91%)
      - not checked beyond the route repair's router
      - the route repair repaired one more stream input path to its hold margin
+   * - r22 (the trim's second round and the tree's wires; instrumented trim by hand on r20's routed database)
+     - 9366c96, a counting procedure added for the run
+     - two trim rounds with a count of wireless upper tree nets after each step
+     - not read
+     - not read
+     - not read
+     - r20's
+     - not run
+     - the second round's incremental global route leaves all 144 upper tree nets without wire
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::
@@ -311,3 +320,7 @@ the clone.
 A rehearsal of ``.ci/run`` on a clean clone of commit f878965 (release
 1.2's records), with an empty HOME, passed in 834 s on an otherwise idle
 machine: the same groups, the floorplan check 82 passed, 0 failed.
+
+A rehearsal of ``.ci/run`` on a clean clone of commit d46b121 (the
+floorplan check on the B stepping in make), with an empty HOME, passed in
+808 s: the same groups, the floorplan check 82 passed, 0 failed.

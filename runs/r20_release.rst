@@ -326,7 +326,9 @@ Notes and open points
   though that round's skew was 49 ps better. Both figures were inside
   their limits either way.
 - As in r19, the trim's second round rerouted all 144 spaced tree nets,
-  with four nets changed; the cause is still not known.
+  with four nets changed. Run r22 found the step: the round's
+  ``global_route -end_incremental`` leaves all 144 without wire, after a
+  detailed route in the same session; why, it did not find.
 - Not looked at in this run: the trim's handling of ``axil_clk`` (its mean
   0.259 ns before the core mean, within the port limits) and of the port
   registers, which the trim does not move; the route repair's setup repair

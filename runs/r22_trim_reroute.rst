@@ -33,7 +33,11 @@ in a folder of its own.
      - 144
    * - after the round's detailed route and ``write_db``
      - 0
-     -
+     - 0
+
+The rounds read as r20's to the picosecond (round 1: 2.408 to 3.008 ns,
+skew 0.600 ns; round 2: 2.464 to 3.015 ns, skew 0.551 ns, dropped), though
+r20 routed at 14 threads and this run at 6.
 
 So the incremental global route's end removes the wires of all 144 nets in
 the second round, and of none in the first. Both rounds logged

@@ -138,8 +138,10 @@ None of these is committed; `make signoff` rebuilds all of them from the
 committed files, and the runs repeat only at the same thread counts. The
 views and their use are described in `doc/integration.rst`. After ad553d8,
 commit 7a6fae7 changes three flow scripts (section After release 1.2), so a
-checkout of main builds with it; the later commits change run records,
-documents, `runs/signoff.csv` and `signoff/pending`. Release 1.1, commit
+checkout of main builds with it, and commit d46b121 adds the floorplan
+check on the B stepping's database to `make signoff`; the other later
+commits change run records, documents, `runs/signoff.csv` and
+`signoff/pending`. Release 1.1, commit
 d7448bd, is recorded in `runs/r18_release.rst`, and release 1.0, commit
 350c12e, in `runs/r13_release.rst`.
 

@@ -412,9 +412,9 @@ synchronizer's output. A reset therefore acts only while its clock runs.
        cycles. A symbol in flight finishes on the settings that the core
        took at its last cell.
 
-At power-up both resets are held low for their minimum length with both
-clocks running, in either order. A reset of one domain leaves the other
-running. With ``test_mode`` high the synchronizers are bypassed, and a
+At power-up both resets are held low together, each for at least its
+minimum length with both clocks running, and may be released in either
+order. A reset of one domain leaves the other running. With ``test_mode`` high the synchronizers are bypassed, and a
 reset acts at the first rising edge of its clock at which the port is
 sampled low.
 
@@ -539,8 +539,11 @@ The timing models cover the functional mode only, with no arcs for
 ``test_mode``, ``scan_en`` or ``scan_in``, scalar input constraints, and the
 SDC's derates built in. The SDC's port budgets count from a register clock
 pin of the block's own netlist, so they suit that netlist and not a top
-that uses the model. The abstract blocks met5 over the whole outline and
-carries no partial-metal antenna values. Each supply strap end has two
+that uses the model. Paths into and out of the ten SRAMs are timed on the
+macros' only view (typical, 1.8 V, 25 C) with the SDC's 10% derate at the
+slow and fast corners, so the setup and hold figures in these notes and the
+slow and fast timing models are estimates for those paths. The abstract
+blocks met5 over the whole outline and carries no partial-metal antenna values. Each supply strap end has two
 overlapping pin shapes in the database (2.0 and 1.6 um long on met5, 2.0
 and 0.3 um on met4). SPEF extracted by the views' own fallback uses the
 platform's via resistances, which lie far below the sign-off's for via3

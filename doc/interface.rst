@@ -254,11 +254,11 @@ AXI4-Lite transfers
 
 The ready outputs are registered, because the port budgets leave no time
 for a path from valid to ready. A write is taken in the cycle after
-``awvalid`` and ``wvalid`` are first seen high together with no write
-response waiting: ``awready`` and ``wready`` are high together for that one
-cycle, and ``bvalid`` follows in the next cycle and stays high until
+``awvalid`` and ``wvalid`` are first seen high together with
+``s_axil_bvalid`` low: ``awready`` and ``wready`` are high together for
+that one cycle, and ``bvalid`` follows in the next cycle and stays high until
 ``bready``. A read is taken in the cycle after ``arvalid`` is seen high
-with no read data waiting: ``arready`` is high for that cycle, and
+with ``s_axil_rvalid`` low: ``arready`` is high for that cycle, and
 ``rvalid`` with the data follows in the next cycle and stays high until
 ``rready``. The master may
 raise its valid signals in any order and at any time.
@@ -305,12 +305,12 @@ rule on its output.
    * - ``tlast`` before carrier 852
      - framing flag set, symbol dropped, the next cell starts a new symbol
    * - carrier 852 without ``tlast``
-     - framing flag set, symbol dropped, cells discarded up to and including the next ``tlast``
+     - framing flag set, symbol dropped, cells discarded up to and including the next ``tlast``, with no further flag
    * - cells after a core reset
      - discarded up to and including the next ``tlast``, with no flag
    * - ``m_axis_tready`` low
      - the output holds its cell; the next symbol's start may then be late, which sets the late flag
-   * - ``m_axis_tready`` low across a symbol's deadline
+   * - the previous symbol's output still on the stream at a symbol's deadline (``m_axis_tready`` held low)
      - that symbol starts when the stream is free, with the late flag set
 
 The first output cell of a symbol is valid exactly 45,000 cycles after the

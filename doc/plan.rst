@@ -422,7 +422,7 @@ cycle ``t``, that half's deadline is ``t + 45,000``. In cycle
 ``t + 45,000`` the first output cell of the symbol is valid on
 ``m_axis_``. If the previous symbol's output still holds the output stream
 in that cycle (``m_axis_tready`` was held low), the symbol starts as soon as
-the stream is free and the late flag is set.
+the stream is free, and the late flag is set in cycle ``t + 45,000``.
 
 Symbol rate: a 1K symbol with guard interval 1/16 in a 1.7 MHz channel
 lasts 589.7 us, 46,820 cycles at 79.4 MHz. One symbol takes one processing
@@ -466,8 +466,9 @@ Clocks, resets and modes
 Both clocks come from one root outside the block, so every path between
 them is a timed single-cycle path. Events from the core to the registers
 are pulses held for two core cycles, so exactly one ``axil_clk`` edge sees
-each. The settings are levels that the core copies at a symbol's last
-cell. Nothing else crosses from the registers to the core.
+each. A register read taken eight or more core cycles after a core event (a
+last cell taken, a framing error, a late deadline, a step) sees it. The
+settings are levels that the core copies at a symbol's last cell. Nothing else crosses from the registers to the core.
 
 ``rst_n`` resets the core domain and ``axil_rst_n`` the register domain.
 Each passes through two flip-flops of its own clock, without asynchronous
@@ -508,7 +509,7 @@ A ``tlast`` on any cell but the 853rd, or a 853rd cell without ``tlast``,
 sets the framing error flag. The symbol is dropped unprocessed and the half
 stays free. An early ``tlast`` ends the dropped symbol, so the next cell
 starts a new one. After a 853rd cell without ``tlast`` the input discards
-cells up to and including the next ``tlast``.
+cells up to and including the next ``tlast``, with no further flag.
 
 Memories
 --------

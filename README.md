@@ -25,6 +25,11 @@ project's sign-off command:
   12.121 ns, hold +0.030 ns; its ECO round found no failing path and
   changed no cell.
 
+Paths into and out of the ten SRAMs are timed on the macros' only view
+(typical, 1.8 V, 25 C) with a 10% derate at the slow and fast corners, so
+the setup and hold figures are estimates for those paths, and so are the
+hand-off Liberty models at the slow and fast corners.
+
 The clock tree now meets the specification's insertion delay and skew at
 the slow corner in both revisions, as the project's own
 `scripts/clock_tree.sh` measures them: core_clk 2.410 to 3.007 ns (skew
@@ -77,9 +82,9 @@ r20 (release 1.2) at commit ad553d8 unless the row names another run.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | +0.931 ns routed and extracted, functional mode; +3.676 ns typical, +4.786 ns fast; slack 36 of 36 items in both modes | r20 base sign-off |
-| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | +0.458 ns at the slow corner, +3.416 ns typical, +4.525 ns fast; hold +0.030 ns at the fast corner; slack 36 of 36; the ECO round found no failing path | r20 `ace-eco` sign-off |
-| hold, every corner | not negative, 50 ps uncertainty | +0.030 ns at the fast corner, +0.092 ns typical, +0.242 ns slow, in both revisions and both modes | r20 sign-off runs |
+| core clock, base revision | 79.4 MHz (12.594 ns), setup slack not negative at ss, 100 C, 1.60 V | +0.931 ns routed and extracted, functional mode; +3.676 ns typical, +4.786 ns fast; slack 36 of 36 items in both modes; on paths into and out of the SRAMs an estimate (typical SRAM view, 10% derate) | r20 base sign-off |
+| core clock, B stepping | 82.5 MHz (12.121 ns) by ECO | +0.458 ns at the slow corner, +3.416 ns typical, +4.525 ns fast; hold +0.030 ns at the fast corner; slack 36 of 36; the ECO round found no failing path; on paths into and out of the SRAMs an estimate (typical SRAM view, 10% derate) | r20 `ace-eco` sign-off |
+| hold, every corner | not negative, 50 ps uncertainty | +0.030 ns at the fast corner, +0.092 ns typical, +0.242 ns slow, in both revisions and both modes; on paths into and out of the SRAMs an estimate (typical SRAM view, 10% derate) | r20 sign-off runs |
 | fixed latency | exactly 45,000 cycles, every symbol | 45,000 in every testbench run, and on every symbol of `back_to_back` | r20, both sign-off runs (bench, coverage) |
 | throughput | at most 46,820 cycles a symbol | 43,429 | r20, testbench workload |
 | cell count | about 36,000 (plan); 137,000 planned in the limits, the first synthesis at two lanes | 136,862 synthesized at two lanes (132,864 without buffers and ties); the size check passes; 158,589 placed standard cells | r20 |

@@ -91,7 +91,7 @@ $(eval $(call stage,scan,$(OUT)/pdn.odb))
 $(eval $(call stage,global_place,$(OUT)/scan.odb))
 $(eval $(call stage,stitch,$(OUT)/global_place.odb))
 $(eval $(call stage,detail_place,$(OUT)/stitch.odb))
-$(eval $(call stage,repair,$(OUT)/detail_place.odb))
+$(eval $(call stage,repair,$(OUT)/detail_place.odb,flow/sram_drivers.tcl flow/sram_slew.tcl))
 $(eval $(call stage,cts,$(OUT)/repair.odb))
 $(eval $(call stage,global_route,$(OUT)/cts.odb))
 $(eval $(call stage,detail_route,$(OUT)/global_route.odb,,$(ROUTE_CORES)))
@@ -124,7 +124,7 @@ $(eval $(call extract,fast,min))
 
 # route repair: one repair round on the routed base and its extraction
 $(OUT)/stamps/route_repair.sha: $(OUT)/tree_trim.odb $(EXTRACT)/slow.spef $(EXTRACT)/fast.spef FORCE
-	@$(STAMP) $@ flow/route_repair.tcl flow/route_edit.tcl flow/slew_fix.tcl $(COMMON) $(OUT)/tree_trim.odb \
+	@$(STAMP) $@ flow/route_repair.tcl flow/route_edit.tcl flow/slew_fix.tcl flow/sram_slew.tcl $(COMMON) $(OUT)/tree_trim.odb \
 	  $(EXTRACT)/slow.spef $(EXTRACT)/fast.spef -- PERIOD=$(PERIOD) NUM_CORES=$(ROUTE_CORES)
 
 $(OUT)/route_repair.odb: $(OUT)/stamps/route_repair.sha

@@ -41,8 +41,8 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 # electrical
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
-# The SRAM address and mask pins carry a 0.04 ns limit that no cell meets, so
-# every net, those pins included, is held to this limit instead.
+# The SRAM address and mask pins keep the 0.04 ns limit of their Liberty view,
+# which sign-off applies. The flow reads them in flow/sram_slew.tcl.
 set_max_transition 0.75 [current_design]
 
 # cell input stream

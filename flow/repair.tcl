@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source [file join [file dirname [info script]] sram_slew.tcl]
+estimate_parasitics -placement
+sram_pin_slews $::env(BUILD)/reports/placed_sram_slew.txt
+source [file join [file dirname [info script]] sram_drivers.tcl]
 
 # slew, capacitance and fanout
 estimate_parasitics -placement
@@ -21,6 +25,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+sram_pin_slews $::env(BUILD)/reports/repair_sram_slew.txt
 report_design_area
 
 save_stage

@@ -12,6 +12,7 @@
 #     split buffers alone (1 unless set).
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] slew_fix.tcl]
+source [file join [file dirname [info script]] sram_slew.tcl]
 if {![info exists repair_slew_margin]} {
   set repair_slew_margin 0
 }
@@ -359,5 +360,6 @@ puts "after slew slow: [llength $slew_after] pins over 0.750 ns"
 foreach name $slew_after {
   puts "after slew over: $name"
 }
+sram_pin_slews $reports/${round}_after_sram_slew.txt
 report_design_area
 step_time report_after $start

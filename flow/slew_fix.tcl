@@ -111,7 +111,7 @@ proc upsize_slew_drivers {limit_ns margin_percent corner reports prefix} {
       set master [get_property $inst ref_name]
       set larger [next_size_up $master]
       set db_inst [sta::sta_to_db_inst $inst]
-      if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} {
+      if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock] || [$db_inst isDoNotTouch]} {
         lappend left $name
         continue
       }

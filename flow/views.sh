@@ -13,7 +13,8 @@ for name in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8;
     "$kit/lef/$name.lef" > "$out/$name.lef"
 
   # The 0.04 ns slew limit on address and mask pins stops repair_design at the
-  # slow corner. The SDC holds those pins to its own limit instead.
+  # slow corner, so the copy leaves it out and flow/sram_slew.tcl reads those
+  # pins against it. Sign-off reads the kit's own view.
   sed -e '/max_transition *: *0\.04 *;/d' \
     "$kit/lib/${name}_TT_1p8V_25C.lib" > "$out/${name}_TT_1p8V_25C.lib"
 

@@ -98,10 +98,6 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tests/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM Liberty limits the input slew on address and mask pins to 0.04 ns, which no cell meets; the SDC holds them to 0.75 ns"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axil_rst_n"]

@@ -540,6 +540,51 @@ has only the half cycle before the capture edge.
 A pass never reads an address whose write is still in its pipeline: the
 sequencer drains the pipeline between passes.
 
+The macros' Liberty view limits the slew at the address pins (``addr0``,
+``addr1``) and the mask pins (``wmask0``) to 0.04 ns. The wrappers tie the
+mask pins high, so only the 172 address pins need a driver. The limit is a
+10 to 90% slew and the cell tables give 20 to 80%, so a driver must reach
+0.030 ns on its own tables at the slow corner. The load is the pin's
+6.89 fF and a wire of about 12 um to the first row outside the 10 um halo,
+about 9 fF in all. The slow Liberty gives these output slews at 9.5 fF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Input slew (ns)
+     - Output slew, 20 to 80% (ns)
+     - At the pin, 10 to 90% (ns)
+   * - ``buf_16``
+     - 0.05 to 0.3
+     - 0.050 to 0.052
+     - 0.066 to 0.069
+   * - ``clkinv_8``
+     - 0.08
+     - 0.034
+     - 0.045
+   * - ``clkinv_16``
+     - 0.01
+     - 0.027
+     - 0.036
+   * - ``clkinv_16``
+     - 0.06
+     - 0.029
+     - 0.038
+   * - ``clkinv_16``
+     - 0.08
+     - 0.031
+     - 0.041
+
+Only a ``clkinv_16`` with an input edge well under 0.08 ns meets the limit.
+Its input is 38 fF, which a second ``clkinv_16`` drives in 0.059 ns from
+the 0.094 ns of a ``buf_16``, and the buffer takes the slow edge of the
+long net from the launch register. Each address pin therefore gets a
+``buf_16``, ``clkinv_16`` and ``clkinv_16`` chain in the rows just outside
+the halo (``flow/sram_drivers.tcl``), which gives 0.037 to 0.040 ns at the
+pin for loads of 8.5 to 11 fF. The inverters and the chain's nets are
+dont_touch, so that repair neither sizes them nor buffers their nets.
+
 Floorplan
 ---------
 

@@ -229,6 +229,15 @@ Runs
      - r20's
      - not run
      - the second round's incremental global route leaves all 144 upper tree nets without wire
+   * - r23 (SRAM address pin drivers: clean checkout, make -j2 signoff, both revisions)
+     - 6ec92ae
+     - GDS of both revisions; whole sign-off of the base (SIGNOFF FAIL ace: electrical, two scan enable pins at 0.855 ns), of the base at 12.121 ns (+0.402) and of the B stepping (SIGNOFF FAIL ace-eco: electrical, three pins up to 0.988 ns after an ECO round that split the same net again); the base's own checks and views pass
+     - +0.587 after the route repair, its own extraction; +0.73 after global-route repair
+     - 0.00
+     - +0.054 after the route repair, fast corner, its own extraction
+     - 0 (32.94% of the routing resources used)
+     - 0 router violations; SRAM address pins at most 0.0400 ns against 0.04 ns
+     - 172 chains of buf_16, clkinv_16 and clkinv_16 at the SRAM address pins; core_clk 2.427 to 3.099 ns after the trim, skew 0.671 ns
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::
@@ -324,3 +333,8 @@ machine: the same groups, the floorplan check 82 passed, 0 failed.
 A rehearsal of ``.ci/run`` on a clean clone of commit d46b121 (the
 floorplan check on the B stepping in make), with an empty HOME, passed in
 808 s: the same groups, the floorplan check 82 passed, 0 failed.
+
+A rehearsal of ``.ci/run`` on a clean clone of commit 6ec92ae (the SRAM
+address pin drivers), with an empty HOME, passed in 789 s at the lowest
+priority beside run r23's synthesis and placement: the same groups, the
+floorplan check 82 passed, 0 failed.

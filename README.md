@@ -62,17 +62,34 @@ Release 1.2 against release 1.1 (commit d7448bd, run r18):
 
 ## After release 1.2
 
-Commit 7a6fae7 changes the flow after the release run (run r21,
-`runs/r21_port_reference.rst`): the port delays count from the register
-nearest the mean clock arrival, which the SDC picks on the timing that the
-session has when it is read. The route repair, the ECO rounds, the global
-route and the tree stage read it before any wire parasitics, so the
-reference register was picked on pin loads alone, and in r20 the route
-repair read hold at the fast corner 31 ps better than sign-off (+0.061
-against +0.030 ns) on the stream inputs. The stages now read the SDC again
-once the parasitics are there. On the r19 trial's database the route
-repair then read +0.058 ns against sign-off's +0.056 ns. No whole run has
-this commit yet; release 1.2's figures below are from ad553d8.
+Main holds three flow changes that release 1.2 (ad553d8) does not have:
+
+- Commit 6ec92ae drives each of the 172 driven SRAM address pins from a
+  chain of `buf_16`, `clkinv_16` and `clkinv_16` in the rows just outside
+  the macro's halo (`flow/sram_drivers.tcl`; plan, section Memories), so
+  that the pins meet the 0.04 ns slew limit of the macros' Liberty view,
+  and sign-off holds them to that limit. Release 1.2 waived it as a limit
+  that no cell meets, held the pins to the SDC's 0.75 ns and read 0.612 ns
+  at an SRAM address pin.
+- Commit 7a6fae7 makes the route repair, the ECO rounds, the global route
+  and the tree stage read the SDC again once the wire parasitics are
+  loaded, so that the port delays count from the same reference register
+  as in sign-off (run r21). Before it, r20's route repair read hold at the
+  fast corner 31 ps better than sign-off (+0.061 against +0.030 ns).
+- Commit d46b121 runs the floorplan check on the B stepping's database in
+  `make signoff` too.
+
+Run r23 (`runs/r23_release.rst`) is `make -j2 signoff` of 6ec92ae from a
+clean checkout. It is not a release: the base's sign-off fails its
+electrical check on two pins of the scan enable tree at 0.855 ns against
+0.75 ns, behind a buffer that the route repair put halfway between a
+driver and three branch buffers that lie 450 to 550 um apart.
+The B stepping's ECO round split the same net once more, and its sign-off
+fails the same check on three pins, at up to 0.988 ns.
+The SRAM address pins pass sign-off's 0.04 ns, and on its slow SPEF
+they read at most 0.0400 ns, with no margin. Every other check of the base
+passes. The release therefore stays
+1.2, and the figures below are r20's.
 
 ## Targets and results
 
@@ -142,11 +159,10 @@ the base's GDS, 4 h 14 min to the end of make). It consists of:
 None of these is committed; `make signoff` rebuilds all of them from the
 committed files, and the runs repeat only at the same thread counts. The
 views and their use are described in `doc/integration.rst`. After ad553d8,
-commit 7a6fae7 changes three flow scripts (section After release 1.2), so a
-checkout of main builds with it, and commit d46b121 adds the floorplan
-check on the B stepping's database to `make signoff`; the other later
-commits change run records, documents, `runs/signoff.csv` and
-`signoff/pending`. Release 1.1, commit
+commits 7a6fae7, d46b121 and 6ec92ae change the flow, the constraints'
+comments and the sign-off configurations (section After release 1.2), so a
+checkout of main builds with them; the other later commits change run
+records, documents, `runs/signoff.csv` and `signoff/pending`. Release 1.1, commit
 d7448bd, is recorded in `runs/r18_release.rst`, and release 1.0, commit
 350c12e, in `runs/r13_release.rst`.
 

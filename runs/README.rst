@@ -231,7 +231,7 @@ Runs
      - the second round's incremental global route leaves all 144 upper tree nets without wire
    * - r23 (SRAM address pin drivers: clean checkout, make -j2 signoff, both revisions)
      - 6ec92ae
-     - GDS of both revisions; whole sign-off of the base (SIGNOFF FAIL ace: electrical, two scan enable pins at 0.855 ns), of the base at 12.121 ns (+0.402) and of the B stepping (SIGNOFF FAIL ace-eco: electrical, three pins up to 0.988 ns after an ECO round that split the same net again); the base's own checks and views pass
+     - GDS of both revisions; whole sign-off of the base (SIGNOFF FAIL ace: electrical, two scan enable pins at 0.855 ns), of the base at 12.121 ns (+0.402) and of the B stepping (SIGNOFF FAIL ace-eco: electrical, three pins up to 0.988 ns after an ECO round that split the same net again); the own checks of both revisions and the base's views pass; the B stepping's views not recorded
      - +0.587 after the route repair, its own extraction; +0.73 after global-route repair
      - 0.00
      - +0.054 after the route repair, fast corner, its own extraction

@@ -329,8 +329,12 @@ Its verdict line::
 
   SIGNOFF FAIL ace-eco (not signed off): 28 passed; failed: electrical; not applicable: lock, rebuilt, levels, faults, record
 
-The B stepping's own checks and views ran after this, and this record was
-written before they ended; their results are not recorded here.
+On ``build/eco/ace.odb`` at 12.121 ns, ``scripts/clock_tree.sh`` reads the
+base's figures (core_clk 2.419 to 3.087 ns, skew 0.668 ns) and passes in
+both modes. The scan shift (10 of 10), the four-state check on the ECO
+netlist (34 of 34) and the floorplan check (82 of 82) pass. The B
+stepping's views were still being written when this record was committed,
+and their check is not recorded here.
 
 Notes and open points
 ---------------------

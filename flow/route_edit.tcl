@@ -172,6 +172,77 @@ proc buffer_macro_pins {iterms prefix} {
   return $count
 }
 
+# Cells that an edit left alone are locked, so that legalizing moves only
+# the new and resized ones. before is a placement_snapshot from ahead of the
+# edit.
+proc legalize_changed {before} {
+  set start [clock seconds]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # The base already has antenna diodes against tie cells, which the padding
+  # check would fail, so the check runs without padding, as in the final stage.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  check_placement -verbose
+  step_time detailed_placement $start
+}
+
+# New global routes for every net whose pins changed or moved since the
+# net_pins list pins_before, inside an incremental global route that the
+# caller opened.
+proc reroute_changed {pins_before} {
+  global round
+  set pins_after [net_pins]
+  set rerouted 0
+  dict for {name terms} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+      continue
+    }
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "$round: $rerouted nets to route"
+  global_route -end_incremental -verbose
+}
+
+# Detailed routing of the edited nets, then antenna repair. Rerouted nets can
+# break antenna rules again. Repair stops once no more nets fail than
+# antenna_target: with repair_all_antennas 0, the base's count less those
+# buffered at macro pins, since the base's other misses are ones that its own
+# diode rounds had failed to clear.
+proc route_and_repair_antennas {} {
+  global route_args antenna_target reports round
+  set start [clock seconds]
+  detailed_route {*}$route_args
+  step_time detailed_route $start
+  set start [clock seconds]
+  set rounds 0
+  while {[check_antennas] > $antenna_target && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  check_antennas -report_file $reports/${round}_antennas.txt
+  if {![design_is_routed]} {
+    utl::error FLW 70 "the design has unrouted nets"
+  }
+  step_time antennas $start
+}
+
 set start [clock seconds]
 read_db $::env(STAGE_IN)
 read_timing_views
@@ -262,29 +333,61 @@ set antenna_buffers [buffer_macro_pins [macro_antenna_pins $reports/${round}_bas
 puts "$round: $antenna_buffers buffers at macro pins against antenna misses"
 step_time antenna_buffers $start
 
-# Cells that repair left alone are locked, so that legalizing moves only the
-# new and resized ones.
-set start [clock seconds]
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# The base already has antenna diodes against tie cells, which the padding
-# check would fail, so the check runs without padding, as in the final stage.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
-step_time detailed_placement $start
+legalize_changed $before
 
-# cells touched by the round
+set start [clock seconds]
+reroute_changed $pins_before
+step_time global_route $start
+
+set route_args [list -output_drc $reports/${round}_drc.rpt -output_maze $logs/${round}_maze.log \
+  -verbose 1 -drc_report_iter_step 5]
+set antenna_target [expr {$repair_all_antennas ? 0 : max(0, $base_antennas - $antenna_buffers)}]
+route_and_repair_antennas
+
+# Slew on the round's own extraction, against the SDC's 0.75 ns, since the
+# round's new buffers were sized before their nets had wires. While pins are
+# over, up to two further passes size their drivers or split their nets on
+# that extraction, at the round's margin, and route again. In run r23 the
+# route repair and the B stepping's ECO round each left pins over (0.855
+# and 0.988 ns), on nets that they had split, and sign-off failed both.
+# Fill adds no signal wire, so the last extraction serves the round's
+# reports and the next round.
+set slew_passes 0
+while 1 {
+  set start [clock seconds]
+  extract_corners $::env(BUILD)/${round}
+  set slew_after [slew_target_pins 0.75 0.75 slow $reports/${round}_after_slew_slow_$slew_passes.txt]
+  puts "after slew slow, pass $slew_passes: [llength $slew_after] pins over 0.750 ns"
+  foreach name $slew_after {
+    puts "after slew over: $name"
+  }
+  step_time extract_$slew_passes $start
+  if {![llength $slew_after] || $slew_passes >= 2} {
+    break
+  }
+  incr slew_passes
+  set start [clock seconds]
+  global_route -start_incremental
+  set pass_before [placement_snapshot]
+  set pass_pins_before [net_pins]
+  lassign [upsize_slew_drivers 0.75 $repair_slew_margin slow $reports ${round}_pass_$slew_passes] swapped buffered
+  if {$swapped + $buffered == 0} {
+    # nothing that sizing or splitting mends: the pins stay over
+    global_route -end_incremental
+    break
+  }
+  repair_timing -setup -repair_tns 100 -max_buffer_percent 1
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+  step_time slew_pass_$slew_passes $start
+  legalize_changed $pass_before
+  set start [clock seconds]
+  reroute_changed $pass_pins_before
+  step_time global_route $start
+  route_and_repair_antennas
+}
+file copy -force $reports/${round}_after_slew_slow_$slew_passes.txt $reports/${round}_after_slew_slow.txt
+
+# cells touched by the round, all passes
 set after [placement_snapshot]
 set resized 0
 set moved 0
@@ -301,47 +404,6 @@ dict for {name entry} $before {
 set added [expr {[dict size $after] - [dict size $before] + $removed}]
 puts "$round: $resized resized, $added added, $removed removed, $moved moved of [dict size $before] cells"
 
-# New wires for every net whose pins changed or moved
-set start [clock seconds]
-set pins_after [net_pins]
-set rerouted 0
-dict for {name terms} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
-    continue
-  }
-  set wire [[[ord::get_db_block] findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "$round: $rerouted nets to route"
-global_route -end_incremental -verbose
-step_time global_route $start
-
-set start [clock seconds]
-set route_args [list -output_drc $reports/${round}_drc.rpt -output_maze $logs/${round}_maze.log \
-  -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
-step_time detailed_route $start
-
-# Rerouted nets can break antenna rules again. Repair stops once no more nets
-# fail than in the base, less those buffered at macro pins: the base's other
-# misses are ones that its own diode rounds had failed to clear.
-set start [clock seconds]
-set rounds 0
-set antenna_target [expr {$repair_all_antennas ? 0 : max(0, $base_antennas - $antenna_buffers)}]
-while {[check_antennas] > $antenna_target && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $reports/${round}_antennas.txt
-if {![design_is_routed]} {
-  utl::error FLW 70 "the design has unrouted nets"
-}
-step_time antennas $start
-
 set start [clock seconds]
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
@@ -351,15 +413,7 @@ step_time write $start
 
 # Timing of the routed round on its own extraction, which the next round reads
 set start [clock seconds]
-extract_corners $::env(BUILD)/${round}
 report_round_timing after
-# Slew on the round's own extraction, against the SDC's 0.75 ns: the round's
-# new buffers were sized before their nets had wires.
-set slew_after [slew_target_pins 0.75 0.75 slow $reports/${round}_after_slew_slow.txt]
-puts "after slew slow: [llength $slew_after] pins over 0.750 ns"
-foreach name $slew_after {
-  puts "after slew over: $name"
-}
 sram_pin_slews $reports/${round}_after_sram_slew.txt
 report_design_area
 step_time report_after $start

@@ -52,15 +52,141 @@ proc next_size_up {master} {
   return $best
 }
 
-# A driver that is already the largest of its family gets a buf_16 halfway
-# to its loads, which it then drives, diodes included. In run r12 the split
-# buffers were buf_8, sized before their nets had wires: two of them read
-# 0.877 and 0.765 ns at their far loads once routed and extracted by
-# sign-off, and 0.649 and 0.565 ns as buf_16 on the same wires (scratch run
-# of r12's final database on sign-off's slow extraction). Up to three passes; returns
-# {swapped buffered left}, left being the pins still over
-# the target afterwards (clock nets, ports, macro outputs, the largest
-# sizes).
+# Splits a net whose driver is the largest of its family. Its loads form
+# groups: each load, farthest from the driver first, joins the first group
+# whose first load lies within split_group_um of it (Manhattan); diodes go
+# with the group of the nearest other load, since they lie along the wire
+# that they protect. A group whose centre lies more than split_near_um from
+# the driver gets its own chain of buf_16 repeaters on the line from the
+# driver to that centre, one every split_segment_um and at least one, evenly
+# spaced, and the groups near the driver stay on it. Where no group is far,
+# one buf_16 halfway to the centre of all loads takes them all.
+# In run r23 the route repair put one buf_16 halfway from a scan enable
+# driver to the centre of three branch buffers 450 to 550 um apart; the
+# buffer still drove 0.283 pF of wire, and sign-off read 0.855 ns at the
+# farthest branch 780 um away.
+# Returns the number of buffers inserted, 0 where the net has no driver or
+# load with a place.
+set split_group_um 150
+set split_near_um 150
+set split_segment_um 500
+proc split_slew_net {net prefix first} {
+  global split_group_um split_near_um split_segment_um
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver_xy {}
+  set loads {}
+  set diodes {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    set xy [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[get_property $pin direction] eq "output"} {
+      set driver_xy $xy
+    } elseif {[get_property $pin lib_pin_name] eq "DIODE"} {
+      lappend diodes [list $pin {*}$xy]
+    } else {
+      lappend loads [list $pin {*}$xy]
+    }
+  }
+  if {$driver_xy eq {} || ![llength $loads]} {
+    return 0
+  }
+  lassign $driver_xy dx dy
+  set by_distance {}
+  foreach load $loads {
+    lassign $load pin x y
+    lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] {*}$load]
+  }
+  # groups: {seed_x seed_y pins sum_x sum_y count}
+  set groups {}
+  foreach load [lsort -real -decreasing -index 0 $by_distance] {
+    lassign $load distance pin x y
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] sx sy pins sum_x sum_y count
+      if {abs($x - $sx) + abs($y - $sy) <= $split_group_um} {
+        lset groups $i [list $sx $sy [linsert $pins end $pin] [expr {$sum_x + $x}] [expr {$sum_y + $y}] \
+          [expr {$count + 1}]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list $pin] $x $y 1]
+    }
+  }
+  foreach diode $diodes {
+    lassign $diode pin x y
+    set nearest -1
+    set nearest_distance 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      foreach load_pin [lindex $groups $i 2] {
+        lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] ok lx ly
+        set distance [expr {abs($x - double($lx) / $dbu) + abs($y - double($ly) / $dbu)}]
+        if {$nearest < 0 || $distance < $nearest_distance} {
+          set nearest $i
+          set nearest_distance $distance
+        }
+      }
+    }
+    set group [lindex $groups $nearest]
+    lset groups $nearest 2 [linsert [lindex $group 2] end $pin]
+  }
+  set far {}
+  foreach group $groups {
+    lassign $group sx sy pins sum_x sum_y count
+    set cx [expr {$sum_x / $count}]
+    set cy [expr {$sum_y / $count}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance > $split_near_um} {
+      lappend far [list $cx $cy $distance $pins]
+    }
+  }
+  set added 0
+  if {![llength $far]} {
+    set all {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign $load pin x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    foreach group $groups {
+      lappend all {*}[lindex $group 2]
+    }
+    set cx [expr {$sum_x / [llength $loads]}]
+    set cy [expr {$sum_y / [llength $loads]}]
+    set far [list [list $cx $cy [expr {abs($cx - $dx) + abs($cy - $dy)}] $all]]
+    set single 1
+  } else {
+    set single 0
+  }
+  foreach group $far {
+    lassign $group cx cy distance pins
+    set repeaters [expr {$single ? 1 : max(1, int(ceil($distance / $split_segment_um)) - 1)}]
+    set load_pins $pins
+    for {set k $repeaters} {$k >= 1} {incr k -1} {
+      set fraction [expr {double($k) / ($repeaters + 1)}]
+      set x [expr {$dx + ($cx - $dx) * $fraction}]
+      set y [expr {$dy + ($cy - $dy) * $fraction}]
+      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $load_pins -location [list $x $y] \
+        -buffer_name ${prefix}_slew_buffer_[expr {$first + $added}] \
+        -net_name ${prefix}_slew_net_[expr {$first + $added}]]
+      set name [get_full_name $buffer]
+      puts [format "split: %s at (%.1f, %.1f) for %d loads %.0f um from the driver at (%.1f, %.1f)" \
+        $name $x $y [llength $pins] $distance $dx $dy]
+      set load_pins [get_pins $name/A]
+      incr added
+    }
+  }
+  return $added
+}
+
+# A driver that is already the largest of its family has its net split by
+# split_slew_net, once for each net, since the net's extracted wires no
+# longer describe it after the split. Up to three passes; returns
+# {swapped buffered left}, left being the pins still over the target
+# afterwards (clock nets, ports, macro outputs, the largest sizes).
 proc upsize_slew_drivers {limit_ns margin_percent corner reports prefix} {
   set target [expr {$limit_ns * (1.0 - $margin_percent / 100.0)}]
   set block [ord::get_db_block]
@@ -132,37 +258,13 @@ proc upsize_slew_drivers {limit_ns margin_percent corner reports prefix} {
     }
     dict for {net_name net} $split_nets {
       dict set split_before $net_name 1
-      set loads {}
-      set sum_x 0
-      set sum_y 0
-      set driver_xy {}
-      set counted 0
-      foreach pin [get_pins -quiet -of_objects $net] {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-        if {[get_property $pin direction] eq "output"} {
-          set driver_xy [list $x $y]
-        } else {
-          # Diodes go with the loads, since they lie along the far wire
-          # that they protect, but do not pull the buffer towards them.
-          lappend loads $pin
-          if {[get_property $pin lib_pin_name] ne "DIODE"} {
-            incr sum_x $x
-            incr sum_y $y
-            incr counted
-          }
-        }
-      }
-      if {$driver_xy eq {} || !$counted} {
+      set added [split_slew_net $net $prefix $buffered]
+      if {!$added} {
         lappend left $net_name
         continue
       }
-      set dbu [$block getDbUnitsPerMicron]
-      set x [expr {([lindex $driver_xy 0] + $sum_x / double($counted)) / 2.0 / $dbu}]
-      set y [expr {([lindex $driver_xy 1] + $sum_y / double($counted)) / 2.0 / $dbu}]
-      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $loads -location [list $x $y] \
-        -buffer_name ${prefix}_slew_buffer_$buffered -net_name ${prefix}_slew_net_$buffered
-      puts [format "slew pass %d: buffer %s_slew_buffer_%d at (%.1f, %.1f) on %s" $pass $prefix $buffered $x $y $net_name]
-      incr buffered
+      puts [format "slew pass %d: %d buffers on %s" $pass $added $net_name]
+      incr buffered $added
     }
     dict for {inst_name sizes} $drivers {
       replace_cell [lindex $sizes 2] [lindex $sizes 1]

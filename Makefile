@@ -124,7 +124,7 @@ $(eval $(call extract,fast,min))
 
 # route repair: one repair round on the routed base and its extraction
 $(OUT)/stamps/route_repair.sha: $(OUT)/tree_trim.odb $(EXTRACT)/slow.spef $(EXTRACT)/fast.spef FORCE
-	@$(STAMP) $@ flow/route_repair.tcl flow/route_edit.tcl flow/slew_fix.tcl flow/sram_slew.tcl $(COMMON) $(OUT)/tree_trim.odb \
+	@$(STAMP) $@ flow/route_repair.tcl flow/route_edit.tcl flow/slew_fix.tcl flow/sram_slew.tcl flow/extract.tcl $(COMMON) $(OUT)/tree_trim.odb \
 	  $(EXTRACT)/slow.spef $(EXTRACT)/fast.spef -- PERIOD=$(PERIOD) NUM_CORES=$(ROUTE_CORES)
 
 $(OUT)/route_repair.odb: $(OUT)/stamps/route_repair.sha

@@ -1644,21 +1644,30 @@ therefore follows detailed routing. The routed wires are extracted with
 the kit's OpenRCX rules (the maximum rules for the slow corner, the minimum
 rules for the fast one), each in an OpenROAD session of its own, and one
 repair round reads them: the driver of each net over 0.675 ns one size up,
-or a ``buf_16`` halfway to the loads where the driver is the largest of its
-family (run r12's ``buf_8`` split buffers read 0.877 and 0.765 ns once
-routed); a ``buf_4`` beside each SRAM output whose load is over 85% of its
+or, where the driver is the largest of its family, ``buf_16`` repeaters
+(run r12's ``buf_8`` split buffers read 0.877 and 0.765 ns once routed).
+The loads of such a net form groups no wider than 150 um; each group whose
+centre lies more than 150 um from the driver gets a chain of repeaters on
+the line to it, one every 500 um and at least one, and the groups near the
+driver stay on it; where no group is far, one ``buf_16`` halfway to the
+centre of the loads takes them all. In run r23 a single buffer halfway to
+the centre of three scan enable branch buffers 450 to 550 um apart still
+drove 0.283 pF of wire, and sign-off read 0.855 ns at the far one. Then a
+``buf_4`` beside each SRAM output whose load is over 85% of its
 capacitance limit, each of the 640 output nets read on its own (in run
 r16 the report of violators listed none, and sign-off failed one at
 27.69 fF against 27.56 fF; the margin covers the round's later antenna
 diodes, about 1 fF each);
 hold repair at the 0.05 ns margin; a ``buf_2`` beside each SRAM input that
 fails the antenna check; then placement of the changed cells alone,
-routing of the changed nets and antenna repair until no net fails; the
-round's closing report lists the pins over 0.75 ns on its own extraction,
-made like the stage's with the max rules at the slow corner and the min
-rules at the fast
-(none in run r13, whose sign-off read no pin over the limit, the worst at
-0.610 ns on an SRAM address input). The
+routing of the changed nets and antenna repair until no net fails. The
+round then extracts its own wires, like the extraction stage with the max
+rules at the slow corner and the min rules at the fast, and lists the pins
+over 0.75 ns. While any are over, up to two further passes size or split
+their nets on that extraction, at the round's margin, repair setup and
+hold again, and place, route and repair antennas as before; a pass that
+changes no cell ends the round with the pins listed. The
+last extraction serves the round's closing report and the next round. The
 round leaves out ``repair_design``, whose buffers are sized on wire-load
 estimates: in run r11 two of them read 0.84 and 1.05 ns once routed. On run r10's routed
 database the extraction read setup +0.678 ns and hold +0.034 ns, against

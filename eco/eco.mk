@@ -23,7 +23,7 @@ $(ECO_PARASITICS)/report.json: $(FINAL)/ace.gds
 # $(call eco_round,ROUND,INPUT,TARGET,SPEF_SLOW,SPEF_FAST,STAMPED)
 define eco_round
 $(ECO)/stamps/eco_$(1).sha: $(3) FORCE
-	@$$(STAMP) $$@ eco/eco.tcl flow/route_edit.tcl flow/slew_fix.tcl flow/sram_slew.tcl $(COMMON) $(2) $(6) -- PERIOD=$(ECO_PERIOD) NUM_CORES=$(ECO_CORES) SPEF=$(4)
+	@$$(STAMP) $$@ eco/eco.tcl flow/route_edit.tcl flow/slew_fix.tcl flow/sram_slew.tcl flow/extract.tcl $(COMMON) $(2) $(6) -- PERIOD=$(ECO_PERIOD) NUM_CORES=$(ECO_CORES) SPEF=$(4)
 
 $(ECO)/eco_$(1).odb: $(ECO)/stamps/eco_$(1).sha
 	mkdir -p $(ECO)/logs $(ECO)/reports

@@ -61,22 +61,30 @@ proc report_round_timing {label} {
 }
 
 # Each corner on the kit's OpenRCX rules for it, as in the extraction stage,
-# written to PREFIX_slow.spef and PREFIX_fast.spef. A second extraction in
-# the session replaces the first's parasitics: on the final database of run
-# r18 the fast SPEF matched a separate session's in every line but the date.
+# written to PREFIX_slow.spef and PREFIX_fast.spef and read. Each extraction
+# runs in an OpenROAD session of its own (flow/extract.tcl), on a database
+# that has been written: an extraction rewrites the routed wires of its
+# session's database, and detailed routing after one stopped with DRT-1010
+# (non-orthogonal wires) in run r07-e2 and in a trial of this round on run
+# r23's route repair database, which an earlier version of the round had
+# written after extracting in its own session.
 set rcx_rules [dict create \
   slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
   fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
-proc extract_corners {prefix} {
-  global rcx_rules
-  if {![info exists ::rcx_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::rcx_corner 1
-  }
+proc extract_round {database prefix} {
+  global rcx_rules logs flow_dir
   dict for {corner rules} $rcx_rules {
-    extract_parasitics -ext_model_file $rules
-    write_spef ${prefix}_$corner.spef
-    read_spef -corner $corner ${prefix}_$corner.spef
+    set spef ${prefix}_$corner.spef
+    set log $logs/[file tail $prefix]_${corner}_extract.log
+    file delete $spef
+    if {[catch {exec env STAGE_IN=$database STAGE_OUT=$spef RCX_RULES=$rules \
+        openroad -exit -no_init -no_splash -threads [ord::thread_count] $flow_dir/extract.tcl >& $log} message]} {
+      utl::error FLW 73 "extraction of $database failed, see $log: $message"
+    }
+    if {![file exists $spef] || ![file size $spef]} {
+      utl::error FLW 74 "extraction of $database wrote no SPEF for the $corner corner"
+    }
+    read_spef -corner $corner $spef
   }
 }
 
@@ -265,7 +273,7 @@ if {[info exists ::env(SPEF_SLOW)] && $::env(SPEF_SLOW) ne ""} {
     read_spef -corner $corner $spef
   }
 } else {
-  extract_corners $::env(BUILD)/${round}_start
+  extract_round $::env(STAGE_IN) $::env(BUILD)/${round}_start
   set start_spef [dict create slow $::env(BUILD)/${round}_start_slow.spef \
     fast $::env(BUILD)/${round}_start_fast.spef]
 }
@@ -350,12 +358,14 @@ route_and_repair_antennas
 # that extraction, at the round's margin, and route again. In run r23 the
 # route repair and the B stepping's ECO round each left pins over (0.855
 # and 0.988 ns), on nets that they had split, and sign-off failed both.
-# Fill adds no signal wire, so the last extraction serves the round's
-# reports and the next round.
+# Each pass's routed database is written before fill and extracted from
+# the file; fill adds no signal wire, so the last extraction serves the
+# round's reports and the next round.
 set slew_passes 0
 while 1 {
   set start [clock seconds]
-  extract_corners $::env(BUILD)/${round}
+  write_db $::env(BUILD)/${round}_routed.odb
+  extract_round $::env(BUILD)/${round}_routed.odb $::env(BUILD)/${round}
   set slew_after [slew_target_pins 0.75 0.75 slow $reports/${round}_after_slew_slow_$slew_passes.txt]
   puts "after slew slow, pass $slew_passes: [llength $slew_after] pins over 0.750 ns"
   foreach name $slew_after {

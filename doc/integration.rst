@@ -10,9 +10,9 @@ its power grid uses met4 and met5 straps that end on the outline, where the
 chip's grid meets them.
 
 The figures below come from run r07 (``runs/r07_whole_signoff.rst``) and
-from run r20, release 1.2 (``runs/r20_release.rst``), built from a clean
-checkout of commit ad553d8 by ``make signoff``, in the column "Final run".
-Both revisions of r20 have SIGNOFF PASS from the project's sign-off
+from run r24, release 1.3 (``runs/r24_release.rst``), built from a clean
+checkout of commit 08631ee by ``make signoff``, in the column "Final run".
+Both revisions of r24 have SIGNOFF PASS from the project's sign-off
 command: timing, electrical limits, DRC, LVS, antenna, IR drop and clock
 checks pass, and the final netlists match the RTL (rtl: 7 of 7 items). The
 clock tree's insertion delay and skew meet the specification's targets
@@ -131,7 +131,7 @@ not read the GDS, whose checksum alone is recorded.
      - Final run
    * - ``scripts/check_views.sh``
      - 42 passed, 0 failed, in 3.5 minutes
-     - r20: 42 passed, 0 failed, base and B stepping
+     - r24: 42 passed, 0 failed, base and B stepping
 
 Placement and pins
 ------------------
@@ -237,13 +237,13 @@ block.
      - Final run
    * - static IR drop, ``VDD``
      - 0.55% (9.99 mV), typical corner
-     - r20: 0.579% (10.4 mV), typical corner
+     - r24: 0.580% (10.4 mV), typical corner
    * - static IR drop, ``VSS``
      - 0.54% (9.68 mV), typical corner
-     - r20: 0.575% (10.3 mV), typical corner
+     - r24: 0.576% (10.4 mV), typical corner
    * - power, testbench workload
      - 152.7 mW, of which 74.7 mW in the SRAMs and 20.7 mW in the clock
-     - r20: 161.7 mW, of which 74.7 mW in the SRAMs and 28.4 mW in the clock
+     - r24: 162.2 mW, of which 74.7 mW in the SRAMs and 28.5 mW in the clock
 
 The drop and the power are from the sign-off run of r07, with the block
 fed at the 280 met5 pin shapes on the west and east edges. The drops of
@@ -276,41 +276,41 @@ arrival at the block's registers, which the port budgets count from.
      - 5.10 to 10.29
      - 5.19
      - 7.82
-     - r20: mean 2.660; 2.410 to 3.007 (skew 0.597) by ``scripts/clock_tree.sh``
+     - r24: mean 2.675; 2.419 to 3.087 (skew 0.668) by ``scripts/clock_tree.sh``
    * - ``core_clk``
      - typical (tt, 25 C, 1.80 V)
      - 2.91 to 5.78
      - 2.87
      - 4.35
-     - r20: mean 1.515
+     - r24: mean 1.524
    * - ``core_clk``
      - fast (ff, -40 C, 1.95 V)
      - 1.97 to 3.87
      - 1.90
      - 2.88
-     - r20: mean 1.034
+     - r24: mean 1.042
    * - ``axil_clk``
      - slow
      - 7.81 to 7.86
      - 0.05
      - 7.88
-     - r20: mean 2.410; 2.508 to 2.549 (skew 0.041) by ``scripts/clock_tree.sh``
+     - r24: mean 2.420; 2.520 to 2.559 (skew 0.039) by ``scripts/clock_tree.sh``
    * - ``axil_clk``
      - typical
      - 4.35 to 4.39
      - 0.03
      - 4.39
-     - r20: mean 1.319
+     - r24: mean 1.326
    * - ``axil_clk``
      - fast
      - 2.91 to 2.93
      - 0.02
      - 2.93
-     - r20: mean 0.876
+     - r24: mean 0.880
 
-The mean arrivals are the r07 and r20 sign-off runs' mean clock arrivals
+The mean arrivals are the r07 and r24 sign-off runs' mean clock arrivals
 at the registers, at each corner. The
-insertion ranges of r20 at the slow corner are ``scripts/clock_tree.sh``'s
+insertion ranges of r24 at the slow corner are ``scripts/clock_tree.sh``'s
 over every register and SRAM clock pin (latest arrival with the SDC's
 derates); those at the other corners are in the timing models of the
 views. The specification limits
@@ -323,14 +323,15 @@ clock tree has since been reworked, and the final run replaces these
 figures. A chip that balances its tree to r07's views would have to be
 balanced again.
 
-Run r20's fifth tree meets both: ``core_clk`` 2.410 to 3.007 ns (skew
-0.597 ns) and ``axil_clk`` 2.508 to 2.549 ns at the slow corner, with the
+Run r24's fifth tree meets both: ``core_clk`` 2.419 to 3.087 ns (skew
+0.668 ns) and ``axil_clk`` 2.520 to 2.559 ns at the slow corner, with the
 stream port registers of ``core_clk`` within 0.04 ns of its mean and those
 of ``axil_clk`` within 0.01 ns (``scripts/clock_tree.sh``; sign-off's
-clocks check passes). Release 1.1 (run r18) read 2.849 to 3.806 ns (skew
-0.958 ns) with the third tree. The mean clock arrival at the slow corner is
-2.660 ns by the sign-off's measure (``axil_clk`` 2.410 ns, 0.25 ns
-earlier); the views give the block's figures at each corner, and the chip
+clocks check passes). Release 1.2 (run r20) read 2.410 to 3.007 ns (skew
+0.597 ns) with the same tree, and release 1.1 (run r18) 2.849 to 3.806 ns
+(skew 0.958 ns) with the third tree. The mean clock arrival at the slow
+corner is 2.675 ns by the sign-off's measure (``axil_clk`` 2.420 ns,
+0.26 ns earlier); the views give the block's figures at each corner, and the chip
 balances its trees to them.
 
 Port budgets
@@ -481,12 +482,12 @@ register shifts.
      - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
      - ``clk``
      - 1,629 each
-     - r20: 1,621 each on chains 0 to 5, 1,622 on chain 6
+     - r24: 1,621 each on chains 0 to 5, 1,622 on chain 6
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``axil_clk``
      - 135
-     - r20: 135
+     - r24: 135
 
 The lengths are those that ``scripts/scan_shift.sh`` traced and shifted on
 r07's final netlist. The block has no compression and no boundary scan.
@@ -512,25 +513,25 @@ moved. Its views are built from the ECO database:
    * - Figure
      - B stepping
    * - sign-off verdict at 12.121 ns
-     - r20: SIGNOFF PASS, 29 checks passed; setup +0.458 ns at the slow corner, hold +0.030 ns at the fast corner, slack 36 of 36
+     - r24: SIGNOFF PASS, 29 checks passed; setup +0.403 ns at the slow corner, hold +0.053 ns at the fast corner, slack 36 of 36
    * - ``scripts/check_views.sh``
-     - r20: 42 passed, 0 failed, with the sign-off run's SPEF
+     - r24: 42 passed, 0 failed, with the sign-off run's SPEF
    * - insertion delay and mean arrival, each clock and corner
-     - r20: the base's, as the tree is frozen: mean ``core_clk`` 2.660, 1.515 and 1.034 ns and ``axil_clk`` 2.410, 1.319 and 0.876 ns at the slow, typical and fast corners; ``core_clk`` 2.410 to 3.007 ns (skew 0.597 ns) at the slow corner by ``scripts/clock_tree.sh`` at 12.121 ns
+     - r24: the base's, as the tree is frozen: mean ``core_clk`` 2.675, 1.524 and 1.042 ns and ``axil_clk`` 2.420, 1.326 and 0.880 ns at the slow, typical and fast corners; ``core_clk`` 2.419 to 3.087 ns (skew 0.668 ns) at the slow corner by ``scripts/clock_tree.sh`` at 12.121 ns
    * - static IR drop, ``VDD`` and ``VSS``
-     - r20: 0.599% (10.8 mV) and 0.595% (10.7 mV), typical corner
+     - r24: 0.600% (10.8 mV) and 0.596% (10.7 mV), typical corner
    * - power, testbench workload
-     - r20: 166.6 mW, of which 76.2 mW in the SRAMs and 29.5 mW in the clock
+     - r24: 167.1 mW, of which 76.2 mW in the SRAMs and 29.6 mW in the clock
    * - instances touched by the ECO
-     - r20: 0 of 158,589 standard cells (0%); the round found no failing path
+     - r24: 0 of 159,127 standard cells (0%); the round found no failing path
    * - LEF and pins unchanged from the base revision
-     - r20: the two LEF abstracts are identical (cmp); sign-off's frozen check read 0 changes of logic, placement, ports, pins, pin order, outline, clock tree, met5 and via4
+     - r24: the two LEF abstracts are identical (cmp); sign-off's frozen check read 0 changes of logic, placement, ports, pins, pin order, outline, clock tree, met5 and via4
 
 The port budgets at 12.121 ns are in the table above. The base revision's
 r07 database failed setup at that period by 1.272 ns on 110 endpoints
-(sign-off run at 12.121 ns); r20's base meets it with +0.458 ns, so its ECO
+(sign-off run at 12.121 ns); r24's base meets it with +0.403 ns, so its ECO
 round had no path to repair and changed no cell; the B stepping's LVS
-compared the same 715,630 instances and 151,896 nets as the base's.
+compared the same 714,944 instances and 152,404 nets as the base's.
 
 Limits of the views
 -------------------

@@ -238,6 +238,15 @@ Runs
      - 0 (32.94% of the routing resources used)
      - 0 router violations; SRAM address pins at most 0.0400 ns against 0.04 ns
      - 172 chains of buf_16, clkinv_16 and clkinv_16 at the SRAM address pins; core_clk 2.427 to 3.099 ns after the trim, skew 0.671 ns
+   * - r24 (release 1.3: clean checkout, make -j2 signoff, both revisions)
+     - 08631ee (clone of 84d3c81 moved to 08631ee during detailed routing)
+     - GDS of both revisions; SIGNOFF PASS ace (28 passed) and ace-eco (29 passed); the base at 12.121 ns +0.403; the own checks and views of both revisions pass
+     - +0.876 in sign-off; +0.752 after the route repair, its own extraction; +0.73 after global-route repair
+     - 0.00
+     - +0.053 in sign-off, fast corner
+     - 0 (32.94% of the routing resources used)
+     - DRC 0; 0 router violations; no pin over a slew limit; SRAM address pins at most 0.03998 ns against 0.04 ns
+     - 159,127 cells, 50.98%; route repair split the scan enable net by groups of loads (far branch 0.230 ns, r23 0.855 ns); ECO changed no cell
 
 r03 is a second placement of the same RTL and synthesis settings as r02,
 taken on to global routing to judge congestion (``make congestion``)::
@@ -338,3 +347,8 @@ A rehearsal of ``.ci/run`` on a clean clone of commit 6ec92ae (the SRAM
 address pin drivers), with an empty HOME, passed in 789 s at the lowest
 priority beside run r23's synthesis and placement: the same groups, the
 floorplan check 82 passed, 0 failed.
+
+A rehearsal of ``.ci/run`` on a clean clone of commit 08631ee (release
+1.3's flow), with an empty HOME, passed in 799 s at the lowest priority
+beside run r24's sign-off: the same groups, the floorplan check 82 passed,
+0 failed.

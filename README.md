@@ -14,8 +14,8 @@ with the sky130_fd_sc_hd cells and ten of the kit's SRAM macros, at
 Release 1.3 is run r24 (`runs/r24_release.rst`): `make -j2 signoff` from a
 clean checkout with an empty build folder, every verdict from that one make
 command. The checkout was of commit 84d3c81 and moved to commit 08631ee
-during detailed routing, before any stage that reads a file that 08631ee
-changes; every database of the run is 08631ee's (the run record gives the
+during detailed routing, before the route repair, the first stage whose
+scripts 08631ee changes; every database of the run is 08631ee's (the run record gives the
 details). Both revisions have SIGNOFF PASS from the project's sign-off
 command:
 
@@ -25,7 +25,9 @@ command:
   limits, the SRAM address pins within their Liberty's 0.04 ns, DRC and
   LVS clean;
 - the B stepping at 82.5 MHz, `signoff run signoff/ace_eco.toml`
-  (`ace-eco`): B_VERDICT_BULLET
+  (`ace-eco`): SIGNOFF PASS with 29 checks passed, setup +0.403 ns at
+  12.121 ns, hold +0.053 ns; its ECO round found no failing path and
+  changed no cell, and the frozen check read no change.
 
 Paths into and out of the ten SRAMs are timed on the macros' only view
 (typical, 1.8 V, 25 C) with a 10% derate at the slow and fast corners, so
@@ -54,7 +56,7 @@ Release 1.3 against release 1.2 (commit ad553d8, run r20):
   largest of its family by groups of loads, with a repeater chain to each
   far group, and after routing repair pins still over 0.75 ns in up to two
   further passes, each extraction in sessions of its own (plan, section
-  Repair margins). In trial run r23 one buffer halfway to three scan
+  Repair margins). In run r23 one buffer halfway to three scan
   enable branch buffers far apart left 0.855 ns at the farthest in the
   base and 0.988 ns in the B stepping, and both failed sign-off; in r24
   that branch reads 0.230 ns.
